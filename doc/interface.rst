@@ -330,4 +330,4 @@ Latency and throughput
 
 Without contention, with a credit available and no route change pending, a head transferred on the west edge at edge n is presented on ``mc_req`` so that the controller samples it at edge n + 6. A response flit transferred on the east edge at edge n is sampled by the requester at edge n + 2 when ``rsp{G}_ready`` is high. The limits are 7 and 4 cycles.
 
-The request and response paths each carry one flit per cycle without gaps, given enough offered traffic, a controller that returns each credit within a few cycles, and ``MC_CREDITS`` of 8 or more. A single requester streaming 9-flit writes on one flow also reaches one flit per cycle.
+The request and response paths each carry one flit per cycle without gaps, given enough offered traffic and ``MC_CREDITS`` of 8 or more, when the controller raises ``mc_req_credit`` for a flit no later than 4 cycles after it samples that flit. Each further cycle of credit delay needs one more credit for the same rate. A single requester streaming 9-flit writes on one flow also reaches one flit per cycle.

@@ -120,7 +120,9 @@ module honiton_noc #(
   logic [7:0] status_select;
   logic [31:0] status_word;
 
-  noc_regs u_regs (
+  noc_regs #(
+    .FLOWS(FLOWS)
+  ) u_regs (
     .cfg_clk(cfg_clk),
     .cfg_rst_n(config_rst_n),
     .clk(clk),

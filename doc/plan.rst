@@ -24,7 +24,7 @@ Units
    * - Backbone
      - ``noc_backbone``
      - 3
-     - Two link queues (``noc_link_queue``, each two ``noc_sram_64x64`` side by side), flit marks in flops, three virtual queues per link, weighted round-robin over the six virtual queues, three-entry output buffer, token manager, credit return
+     - Two link queues (``noc_link_queue``, each two ``noc_sram_64x64`` side by side), last marks in flops, three virtual queues per link, weighted round-robin over the six virtual queues, three-entry output buffer, token manager, credit return
    * - Root
      - ``noc_root``
      - 1
@@ -117,13 +117,17 @@ The token rules are these.
 * A claim on a full backbone from link 0 takes the token of link 1's lowest-numbered holder, which is evicted. The evicted flow's satellite then claims that flow's next lower backbone. A claim that can evict nobody is denied. A flow denied at its higher backbone claims its lower one at once. A flow denied at both stays in class 2 on its last route and claims again when a count shows a free token.
 * A flow that goes inactive releases its token. A satellite whose active flow sits on its lower backbone, or has no token, claims the higher backbone's free token (promotion), and releases the old token once granted. Promotion claims never evict.
 * A backbone ignores a release from a flow that does not hold its token, and a satellite ignores an evict for a flow that has already released that token. Without both rules, an evict that crosses a release creates a token.
+* An active flow sitting below a backbone of which its satellite is link 0 claims that backbone again, as an ordinary claim that can evict, whenever the backbone shows tokens held by the other satellite. Without this rule a stale count can leave a group 0 flow below a group 1 flow for as long as the latter stays active.
+* A flow's release leaves before any later claim of the same flow on the same channel, and each channel carries releases ahead of claims. A claim from a flow that still holds the token therefore never reaches a backbone.
 * Claims that meet in one cycle are served in satellite priority order, then flow number.
 
 Messages run on one token channel per satellite-backbone pair, registered at both ends, so a claim is answered about four cycles after it leaves.
 
 Per-flow order is kept across route changes. A route change waits for the flow's packet boundary and then for the drain of the old route. The root reports each packet's tail as a retire event with its backbone, link and class. The satellite numbers the packets it sends on each (link, class) and keeps one drain record for each flow, the (link, class) and number of the last packet that the flow sent. After any route change the flow sends nothing until that packet has retired. A second change before the flow has sent anything keeps the same record, so a quick activation and promotion cannot let a packet overtake an older one. Packets of one (link, class) retire in the order in which they were sent, since the virtual queue, the output buffer and the root keep their order.
 
-Both rules were model-checked in Murphi before the token logic was written (``make model``).
+Both rules were model-checked in Murphi before the token logic was written (``make model``, about 90 s, outside CI). The message model has two satellites that share two backbones, a token limit of one and two flows each, with two activations allowed in one cycle. It checks token conservation, one holder per token, one route per flow, that every settled state gives each active flow the best backbone its priority allows, deadlock, and, in a separate target, that every state can settle. To fit five minutes it lets a window end come only when no claim or release is in flight, apart from a single one that changes one flow. The cycle model has one satellite, two backbones, queues of two and fixed urgency per flow, and checks that no packet of a flow retires ahead of an older one. ``make model-faults`` removes one rule from each (the ignored release, and the drain wait after a second change) and expects the models to fail.
+
+The models settled these points, which the interface and RTL follow. A window end is one event for all satellites. A flow that goes inactive cancels a claim that has not left its satellite, and gives back a grant that arrives afterwards. Flows that decide in one cycle all see the same count less the claims outstanding before that cycle. An evict is handled before a reply of the same cycle. Any route change sets the drain wait, a change back to the same route included.
 
 Clocks, resets and modes
 ------------------------

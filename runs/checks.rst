@@ -1,0 +1,76 @@
+Flow checks on bad inputs
+=========================
+
+``make ci-flow`` runs ``flow/ci_checks.tcl`` on the globally placed database in each mode, and
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the flow settings, the floorplan
+and the placed database. Each check was seen to fail once on an edited copy of its input. The
+copies lived outside the repository, and each was given to the script through its environment
+variable (``CHECK_SDC``, ``CHECK_ODB``, ``CHECK_CONFIG``, ``CHECK_FLOORPLAN``, ``CHECK_PLACED``).
+Every run below exited with status 1.
+
+ci_checks.tcl
+-------------
+
+=============================================  =====================================================================
+Edited input                                   Output
+=============================================  =====================================================================
+``func.sdc`` with ``mc_req_credits`` for       ``ci: FAIL ...: get_ports mc_req_credits matches nothing``
+``mc_req_credit``                              ``ci: FAIL func: 1 unconstrained endpoints``
+``func.sdc`` without ``cfg_ack`` in the        ``ci: FAIL func: 1 unconstrained endpoints``
+register port's outputs
+database with one SRAM moved 1 um off its      ``ci: FAIL macro ...u_sram_low.u_macro overlaps ...u_sram_high.u_macro``
+neighbour's corner
+database with one flop's VDD pin cut           ``ci: FAIL bb_count_free\[0\]$_DFF_P_/VDD is not on VDD``
+database with one SRAM 24 nm lower and no      ``ci: FAIL macro ...u_sram_high.u_macro is PLACED, not fixed``
+longer fixed, and another moved to x = 0       ``ci: FAIL macro ...u_sram_high.u_macro has 206 pins off the M4 tracks``
+                                               ``ci: FAIL macro ...u_sram_low.u_macro lies outside the core``
+a database file that does not exist            ``Error: ci_checks.tcl, 19 ORD-0007``
+=============================================  =====================================================================
+
+The first version of the query check wrapped each query as a whole, and missed the misspelt
+port because the other ports in the same list matched. It now checks every pattern alone. The
+first version of the supply check also ran ``check_power_grid`` with the cells, which fails on
+any globally placed database because the cells are not on their rows yet. It now runs with
+``-floorplanning`` and leaves the cells to the pin check.
+
+check_floorplan.tcl
+-------------------
+
+=============================================  =====================================================================
+Edited input                                   Output
+=============================================  =====================================================================
+``config.tcl`` with utilization 0.50 and top   ``fail: starting utilization setting 0.50 is 0.46``
+layer M8                                       ``fail: top signal layer setting M8 is M7``
+floorplan with the core 10 um shorter at the   ``fail: core margins 2160, 2160, 3240, 13240 (dbu) are equal ...``
+top                                            ``fail: starting utilization 48.53% ... is 46% within 0.5``
+placed database with one SRAM turned from MY   ``fail: SRAM orientations R0 7 MY 5: half MY, half R0``
+to R0, one pin moved to the east edge and      ``fail: 1306 standard cells in the SRAM keep-outs``
+one flop's SI cut                              ``fail: west pins by group in thirds, ... (2 misplaced)``
+                                               ``fail: chain 9 runs from scan_in[9] to scan_out[9] through 125 flops``
+                                               ``fail: chains on clk balanced (647 ... 125 ... 648)``
+``config.tcl`` with aspect 1.4, south margin   ``fail: aspect setting 1.4 is 1.5``
+3.0, halo 0.5, west pins on M4 and M5 and      ``fail: margins 2.16 and 3.0 are in the outline's proportion``
+clock routing from M8                          ``fail: signal layers M2 to M7 lie within M1 to M7``
+                                               ``fail: SRAM keep-out setting 0.5 um is at least 1 um``
+                                               ``fail: west pin layers M4 M5 are horizontal layers below M7``
+placed database with ``clk`` 5 um off centre,  ``fail: clk at the south edge centre``
+``mc_req_valid`` 60 um up, ``cfg_req`` east    ``fail: memory controller pins on the east edge at mid-height (1 misplaced)``
+of ``clk``, ``req0_valid`` on M8, a VDD pin    ``fail: register port west and test pins east of clk ... (27 misplaced)``
+and a VDD wire on M8, one SRAM moved 10 um     ``fail: 1 pin shapes above M7``
+east and 70 um north, another removed, the     ``fail: VDD pins on M6 M7, for the top level's M8``
+last flop of chain 15 fed from a ``clk``       ``fail: VDD has a wire on M8``
+flop, and a plain flop added                   ``fail: 11 SRAMs placed``
+                                               ``fail: ...u_sram_low.u_macro sits level with third 0``
+                                               ``fail: the SRAM column is centred on the core``
+                                               ``fail: chain 15 does not end on a synchronizer's first stage``
+                                               ``fail: the 4 reset synchronizer flops are the only flops off the chains (1 others: leftover_flop)``
+=============================================  =====================================================================
+
+The chain check first followed each chain through direct connections only and reported ten
+broken chains on a good database, because repair had put buffers between some QN and SI pins.
+It now follows buffers.
+
+The SRAM check in ``ci_checks.tcl`` first tested the manufacturing grid, which can never fail
+here because the grid is one database unit. It now tests that every SRAM pin lies on an M4
+track. The reset synchronizer check first asked whether those flops had an SI pin, which they
+never have. It now fails on any flop other than the reset synchronizers' that is not a scan flop.

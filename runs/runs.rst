@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is one run of the flow on the RTL of its day, at the slow corner with ideal clocks.
+WNS and TNS are for the functional mode unless marked "flow" (``scan_en`` free). Hold, overflow
+and DRC come with the later stages. The records beside this file say what each run decided.
+
+====  ======================================  ===============  ==========  ==========  ====  ========  ===  ==============
+Run   Change                                  Stage reached    WNS (ps)    TNS (ps)    Hold  Overflow  DRC  Cell area
+====  ======================================  ===============  ==========  ==========  ====  ========  ===  ==============
+1     first synthesis, buffer library first   synthesis        ABC crash                                    
+2     library order as the platform's         floorplan                                                     8,105 um2
+3     timing-driven and routability-driven    global place     flow -4 ns                                   
+      placement, no fanout limit
+4     fanout limit 20, timing-driven          placed           flow +36.1  flow 0                           7,624 um2
+5     wirelength-driven global placement      placed           flow -15.5  flow -226                        7,624 um2
+6     tie cells at their loads, second        placed           -11.1       -32.0                            7,853 um2
+      slew repair                                              flow -11.1  flow -541
+7     newer satellite RTL                     placed           -2.9        -8.7                             7,906 um2
+8     test_mode freed for the whole flow      placed           -3,176      -3,186                           7,907 um2
+9     test_mode at 0, one slew repair at 1    placed           -2.9        -8.7                             7,906 um2
+                                                               flow -2.9   flow -9.9
+====  ======================================  ===============  ==========  ==========  ====  ========  ===  ==============
+
+The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and
+after it from run 6 on. Runs 4 to 9 used ``FLOWS`` = 16. Run 7 left 78 reset pins at 840 ps of
+slew, which runs 8 and 9 dealt with. Run 9 is the current one.
+
+Records: ``synthesis.rst`` (runs 1 and 2, cell counts), ``floorplan.rst`` (the outline, pins and
+SRAM tiles), ``placement.rst`` (runs 3 to 9 and the failing paths), ``checks.rst`` (the flow's
+own checks on bad inputs).

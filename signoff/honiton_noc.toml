@@ -1,0 +1,49 @@
+include = "signoff/honiton_noc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops before placement and the chains are stitched by location after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset pin asserts asynchronously and is released through its own noc_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in test mode noc_reset_sync passes each reset pin straight through, so the tester drives the resets"
+
+# Configuration crossing: a four-phase handshake whose request and acknowledge pass noc_sync
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.move_active", "u_regs.u_cdc.read_request", "u_regs.u_cdc.acknowledge", "config_loaded", "u_regs.u_cdc.config_wanted"]
+reason = "the move and read requests (move_active is the move request flop), the acknowledge and the fabric state, each through a two-flop noc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.committed", "u_regs.read_address", "u_regs.u_cdc.status_holding"]
+reason = "the committed set and the read address are held while a request is out, and the fabric loads them on the synchronized request; the status word is held until the request falls and is taken on the synchronized acknowledge"

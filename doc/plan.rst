@@ -42,7 +42,7 @@ Units
      -
      - ``fakeregfile_64x64`` with the write mask tied high, ASAP7 ICG with test enable, two-flop synchronizer, reset synchronizer
 
-The sizing parameter is ``FLOWS``, the flows tracked by each satellite, a multiple of 4 from 8 to 32. Each request port owns ``FLOWS / 4`` of them. The twelve SRAMs are fixed.
+The sizing parameter is ``FLOWS``, the flows tracked by each satellite, a multiple of 4 from 8 to 32. Each request port owns ``FLOWS / 4`` of them. The twelve SRAMs are fixed. The first synthesis gave 44,337 logic cells (no buffers or ties) at ``FLOWS`` = 8, 50,554 at 16 and 62,560 at 32, so ``FLOWS`` is 16, the count nearest the estimate of 48,000.
 
 Topology
 --------

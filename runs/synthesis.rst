@@ -49,6 +49,13 @@ The flow removes the synthesis buffers (4,463 at ``FLOWS`` = 16) before the floo
 lets repair buffer by placed distance. No SLVT cell is mapped, and none is used by placement
 repair so far.
 
+The choice
+----------
+
+``FLOWS`` stays at 16. Sign-off sizes a netlist by its logic cells, without buffers and tie cells,
+and by that count 16 comes nearest 48,000. The synthesis buffers are removed before the
+floorplan anyway, and the placed design holds 53,113 cells with its own repair buffers and ties.
+
 What was not checked
 --------------------
 

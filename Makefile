@@ -24,6 +24,7 @@ model-faults:
 	$(MAKE) -C model model-faults
 
 include flow/flow.mk
+include scripts/checks.mk
 
 early: build/flow/3_place.odb
 	signoff run $(CONFIG) --early build/flow/3_place.odb --out build/signoff-early

@@ -80,7 +80,7 @@ The plan was reviewed before design work by reading only the requirements and th
    * - 14
      - Low
      - About 8,600 fabric flops over 15 chains is about 575 a chain, over the plan's 500.
-     - Chains are balanced within each domain, about 600 flops each.
+     - Chains are balanced within each domain: 655 or 656 flops on each of the 15 ``clk`` chains and 556 on the ``cfg_clk`` chain.
      - Scan shift simulation; floorplan and scan check script
    * - R1
      - High

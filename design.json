@@ -25,11 +25,23 @@
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "honiton_noc_tb",
-    "files": ["tb/honiton_noc_tb.sv"],
+    "files": ["tb/noc_tb_pkg.sv", "model/noc_reference.sv", "tb/honiton_noc_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=stream9",
+      "+test=fabric_reset",
+      "+test=config_reset",
+      "+test=tokens",
+      "+test=evict_release",
+      "+test=order",
+      "+test=drain",
+      "+test=config",
+      "+test=errors"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/noc_reference.sv",

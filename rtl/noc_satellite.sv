@@ -42,7 +42,7 @@ module noc_satellite
   input  logic [1:0] evict_valid,
   input  logic [1:0][FLOW_BITS-1:0] evict_flow,
   input  logic [1:0][TOKEN_BITS-1:0] count_free,
-  // Other-satellite tokens matter only on the higher backbone, and only to S0
+  // Other-satellite tokens matter only where we are link 0, so S2 reads none
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0][TOKEN_BITS-1:0] count_other,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -106,13 +106,15 @@ module noc_satellite
   logic [FLOWS-1:0][1:0] flow_class_next;
   logic [FLOWS-1:0] flow_clear;
 
-  // Retire events, registered on entry
+  // Retire events, registered on entry. The flops are kept because flat synthesis would
+  // otherwise merge the three satellites' copies into one, which then drives every drain across
+  // the die. The attribute goes on the blocks, since yosys only keeps cells marked as such.
   logic retire_valid_reg;
   logic [1:0] retire_backbone_reg;
   logic retire_link_reg;
   logic [1:0] retire_class_reg;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       retire_valid_reg <= 1'b0;
     end else begin
@@ -120,7 +122,7 @@ module noc_satellite
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     retire_backbone_reg <= retire_backbone;
     retire_link_reg <= retire_link;
     retire_class_reg <= retire_class;
@@ -385,19 +387,21 @@ module noc_satellite
   logic [1:0] evict_valid_reg;
   logic [1:0][FLOW_BITS-1:0] evict_flow_reg;
   logic [1:0][TOKEN_BITS-1:0] free_reg;
-  logic [TOKEN_BITS-1:0] other_reg;
+  logic [1:0] other_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reply_valid_reg <= '0;
       evict_valid_reg <= '0;
       free_reg <= '0;
-      other_reg <= '0;
+      other_held <= '0;
     end else begin
       reply_valid_reg <= reply_valid;
       evict_valid_reg <= evict_valid;
       free_reg <= count_free;
-      other_reg <= count_other[0];
+      for (int link = 0; link < 2; link++) begin
+        other_held[link] <= !LINK_SIDE[link] && count_other[link] != '0;
+      end
     end
   end
 
@@ -408,9 +412,10 @@ module noc_satellite
   end
 
   logic [1:0][CLAIM_BITS-1:0] claims_out;
-  logic higher_open;
   logic higher_free;
   logic lower_free;
+  logic higher_open;
+  logic lower_open;
   logic [FLOWS-1:0] waiting;
   logic [1:0][FLOWS-1:0] release_want;
   logic [1:0][FLOWS-1:0] claim_want;
@@ -430,25 +435,29 @@ module noc_satellite
   // Our copies of the counts, less our own claims in flight
   assign higher_free = CLAIM_BITS'(free_reg[0]) > claims_out[0];
   assign lower_free = CLAIM_BITS'(free_reg[1]) > claims_out[1];
-  assign higher_open = higher_free || (!LINK_SIDE[0] && other_reg != '0);
+  assign higher_open = higher_free || other_held[0];
+  assign lower_open = lower_free || other_held[1];
 
   // Claim candidates. A waiting flow is active without the higher token and without a claim to
-  // make or in flight: it claims the higher backbone (a promotion) or, holding nothing, the lower
-  // one when a count shows a free token.
+  // make or in flight. It claims the higher backbone on a free token (a promotion, which never
+  // evicts) or, where we are link 0, on tokens of the other satellite (an ordinary claim, which
+  // can evict). Failing that, holding nothing, it claims the lower backbone the same way.
   always_comb begin
     for (int flow = 0; flow < FLOWS; flow++) begin
       waiting[flow] = activity[flow].active && !token[flow].claiming && !token[flow].claim_first
                       && !token[flow].claim_lower && !token[flow].holds[0];
-      claim_want[0][flow] = (token[flow].claim_first && higher_open) || (waiting[flow] && higher_free);
+      claim_want[0][flow] = (token[flow].claim_first || waiting[flow]) && higher_open;
       claim_want[1][flow] = token[flow].claim_lower || (token[flow].claim_first && !higher_open)
-                            || (waiting[flow] && !higher_free && !token[flow].holds[1] && lower_free);
+                            || (waiting[flow] && !higher_open && !token[flow].holds[1] && lower_open);
       for (int link = 0; link < 2; link++) begin
         release_want[link][flow] = token[flow].releasing[link];
       end
     end
   end
 
-  // One message per link, releases before claims, lowest flow first
+  // One message per link, releases before claims, lowest flow first. A claim leaves only when no
+  // release waits on its link, and a flow queues a release only for a token it holds or is being
+  // granted, when it has no claim to make on that link, so its release always leaves first.
   always_comb begin
     for (int link = 0; link < 2; link++) begin
       release_pick[link] = '0;
@@ -471,7 +480,7 @@ module noc_satellite
       claim_any[link] = |claim_want[link];
       claim_go[link] = claim_any[link] && !release_any[link];
     end
-    promote = |(claim_pick[0] & waiting);
+    promote = higher_free && |(claim_pick[0] & waiting);
   end
 
   always_comb begin

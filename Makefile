@@ -25,6 +25,7 @@ model-faults:
 
 include flow/flow.mk
 include scripts/checks.mk
+include flow/backend.mk
 
 early: build/flow/3_place.odb
 	signoff run $(CONFIG) --early build/flow/3_place.odb --out build/signoff-early

@@ -131,3 +131,18 @@ Not run yet
 Hold, the fast corner, the clock tree, global routing (so no overflow figure) and the shift
 mode's own timing after placement. Scan chains are stitched but not simulated. The SLVT share
 stays at 0 because repair has not needed it.
+
+Run 10: the satellite's re-claim rule
+-------------------------------------
+
+The satellite now claims a link-0 backbone again when it shows tokens of the other satellite, and
+keeps its own copy of the retire event. Placed timing in func moved from -2.9 to -5.4 ps
+(TNS -72.7 ps over 24 endpoints, 53,174 cells). Every failing endpoint is a drain-record bit of
+satellite 0, reached from the registered credit flag through the link grant and the sent count::
+
+    Startpoint: g_satellite[0].u_satellite.has_credit[4]$_DFF_P_
+    Endpoint: g_satellite[0].u_satellite.g_flow[9].record_entry[4]$_DFF_P_
+                                  -5.4   slack (VIOLATED)
+
+That is within the target of -59 ps at placement, and the repair after the clock tree is left
+to close it.

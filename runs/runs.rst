@@ -20,11 +20,14 @@ Run   Change                                  Stage reached    WNS (ps)    TNS (
 8     test_mode freed for the whole flow      placed           -3,176      -3,186                           7,907 um2
 9     test_mode at 0, one slew repair at 1    placed           -2.9        -8.7                             7,906 um2
                                                                flow -2.9   flow -9.9
+10    satellite re-claim rule, one retire     placed           -5.4        -72.7                            7,918 um2
+      copy per satellite                                       flow -8.6   flow -235
 ====  ======================================  ===============  ==========  ==========  ====  ========  ===  ==============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and
 after it from run 6 on. Runs 4 to 9 used ``FLOWS`` = 16. Run 7 left 78 reset pins at 840 ps of
-slew, which runs 8 and 9 dealt with. Run 9 is the current one.
+slew, which runs 8 and 9 dealt with. Run 10 is the current one, on the RTL of the commit that
+adds the satellite's re-claim rule.
 
 Records: ``synthesis.rst`` (runs 1 and 2, cell counts), ``floorplan.rst`` (the outline, pins and
 SRAM tiles), ``placement.rst`` (runs 3 to 9 and the failing paths), ``checks.rst`` (the flow's

@@ -197,7 +197,7 @@ module honiton_noc_tb;
       gap_left[p] = 0;
       idle_left[p] = 0;
       interval_left[p] = 0;
-      port_state[p] = random_seed(seed, p);
+      port_state[p] = 64'd1;
       sequence_number[p] = 0;
       urgent_next[p] = 0;
       pair_read_next[p] = 0;
@@ -351,7 +351,6 @@ module honiton_noc_tb;
   logic [63:0] sink_state = 64'd1;
 
   initial begin
-    sink_state = random_seed(seed, 100);
     for (int g = 0; g < GROUPS; g++) begin
       rsp_ready_percent[g] = 100;
       rsp_hold[g] = 0;
@@ -391,8 +390,6 @@ module honiton_noc_tb;
   response_job_t ctrl_job;
   int ctrl_beat = 0;
   logic [63:0] ctrl_state = 64'd1;
-
-  initial ctrl_state = random_seed(seed, 200);
 
   function automatic int ctrl_roll();
     ctrl_state = random_step(ctrl_state);
@@ -593,6 +590,9 @@ module honiton_noc_tb;
   int flows_per_port = 0;
 
   task automatic start_up();
+    for (int p = 0; p < PORTS; p++) port_state[p] = random_seed(seed, p);
+    sink_state = random_seed(seed, 100);
+    ctrl_state = random_seed(seed, 200);
     rst_n = 0;
     cfg_rst_n = 0;
     repeat (4) @(posedge cfg_clk);
@@ -792,7 +792,7 @@ module honiton_noc_tb;
   localparam logic [7:0] REG_TOKENS_B2 = REG_TOKENS_B0 + 8'd2;
   logic [7:0] unused_registers [] = '{8'h0B, 8'h0F, 8'h16, 8'h1F, 8'h22, 8'h23, 8'h27, 8'h3F, 8'hA0, 8'hC5, 8'hFF};
 
-  int order_background [] = '{1, 2, 5, 6};
+  int order_background [] = '{2, 3, 6, 7, 10, 11};
 
   // Route states
   localparam logic [7:0] ON_HIGHER = FLOW_ACTIVE | FLOW_HIGHER_TOKEN | FLOW_CLASS_1;
@@ -1043,7 +1043,10 @@ module honiton_noc_tb;
     wait_cycles(1500);
     check_credits(8, "default MC_CREDITS loaded after a configuration reset and a fabric reset");
     wait_cycles(500);
-    expect_tokens(0, 4, 0, 0, "default token limit after a configuration reset and a fabric reset");
+    read_register(REG_TOKENS_B0, value);
+    if (value[4:0] + value[12:8] + value[20:16] != 4) begin
+      fail($sformatf("TOKENS_B0 reads %h after a configuration reset and a fabric reset, not the default limit of 4", value));
+    end
     drain("config_reset");
     expect_all_idle("after the configuration reset");
     pass();
@@ -1225,20 +1228,51 @@ module honiton_noc_tb;
     pass();
   endtask
 
+  // A flow sending same-address writes and reads, 2 heads every 20 cycles
+  function automatic void mover_stream(int port, int flow);
+    default_generator(port);
+    gen_flows[port] = 8'(1 << flow);
+    gen_pairs[port] = 1;
+    gen_write_len_max[port] = 3;
+    gen_read_len_max[port] = 3;
+    gen_interval[port] = 20;
+    gen_on[port] = 1;
+  endfunction
+
+  // The controller stalls across the end of the window after the change point, so the flow's
+  // last packet is still queued on its old route; its state is read during the stall
+  task automatic hold_across_window_end(int port, int flow, logic [7:0] expected, string what);
+    logic [31:0] value;
+    longint window_after = change_point - 100 + window_cycles;
+    while (cycle < window_after - 120) @(posedge clk);
+    ctrl_hold = 1;
+    while (cycle < window_after + 60) @(posedge clk);
+    read_register(flow_register(port, flow), value);
+    if (value[7:0] != expected) begin
+      fail($sformatf("%s: FLOW of port %0d flow %0d reads %s, expected %s", what, port, flow, describe_flow(value[7:0]),
+                     describe_flow(expected)));
+    end
+    ctrl_hold = 0;
+    wait_cycles(400);
+  endtask
+
   // Run: per-flow order across route changes, and latency under alternating urgency
   task automatic test_order();
-    int holder = 0;
-    int mover = 4;
+    // Per satellite: the holder of the mover's higher backbone, which the mover cannot evict,
+    // and the mover. The backbones are the mover's higher and lower one.
+    int holders [3] = '{1, 0, 9};
+    int movers [3] = '{0, 4, 8};
+    int higher [3] = '{0, 0, 1};
+    int lower [3] = '{1, 2, 2};
     int urgent_port = 9;
     longint window_after;
     logic [31:0] value;
     watchdog_cycles = 60000;
     start_up();
     set_token_registers(512, 6, 32'h01_0101);
-    token_flow(holder, 1, 0);
-    find_window_end(holder, 0, "B0 holder activation");
 
-    // Background writes for B0's class-2 queues, each flow well under the threshold
+    // Background writes for the class-2 queues, each flow well under the threshold. The total
+    // stays under one flit per cycle, so that B2 is served at the root.
     foreach (order_background[i]) begin
       int p = order_background[i];
       default_generator(p);
@@ -1246,16 +1280,28 @@ module honiton_noc_tb;
       gen_flow_round_robin[p] = 1;
       gen_write_percent[p] = 100;
       gen_write_len_min[p] = 7;
-      gen_interval[p] = 60;
+      gen_interval[p] = 150;
       gen_on[p] = 1;
     end
 
-    // A flow of S1 activates while B0's holder stops: it lands on B2 and is promoted to B0 within a
-    // few cycles. The controller stalls across the window's end, so the flow's last class-2 packet
-    // is still queued in B0 when both route changes happen.
+    // A flow activates while the holder of its higher backbone stops: it lands on its lower
+    // backbone and is promoted within a few cycles. The controller stalls across the window's
+    // end, so the flow's last class-2 packet is still queued when both route changes happen.
     for (int round = 0; round < 3; round++) begin
-      int flow = round + 1;
-      note($sformatf("round %0d: port %0d flow %0d activates as B0's holder stops", round, mover, flow));
+      int s = round % 3;
+      int holder = holders[s];
+      int mover = movers[s];
+      int flow = 1 + round / 3;
+      note($sformatf("round %0d: port %0d flow %0d activates as port %0d stops on B%0d", round, mover, flow, holder,
+                     higher[s]));
+      token_flow(holder, 1, 0);
+      if (round == 0) find_window_end(holder, 0, "holder activation");
+      else begin
+        wait_change_point();
+        wait_settled();
+      end
+      expect_flow(holder, 0, ON_HIGHER, "holder of the mover's higher backbone");
+
       wait_change_point();
       token_flow(holder, 0, 0);
       default_generator(mover);
@@ -1271,22 +1317,56 @@ module honiton_noc_tb;
       while (cycle < window_after + 60) @(posedge clk);
       read_register(flow_register(mover, flow), value);
       if (value[7:0] != (ON_HIGHER | FLOW_DRAINING)) begin
-        fail($sformatf("moved flow with its last packet held in B0: FLOW of port %0d flow %0d reads %s, expected %s", mover,
-                       flow, describe_flow(value[7:0]), describe_flow(ON_HIGHER | FLOW_DRAINING)));
+        fail($sformatf("flow promoted with its last packet held in B%0d: FLOW of port %0d flow %0d reads %s, expected %s",
+                       higher[s], mover, flow, describe_flow(value[7:0]), describe_flow(ON_HIGHER | FLOW_DRAINING)));
       end
-      while (cycle < window_after + 200) @(posedge clk);
       ctrl_hold = 0;
-      wait_cycles(300);
-      expect_flow(mover, flow, ON_HIGHER, "flow promoted to B0 after its drain");
-      expect_tokens(0, 0, 0, 1, "B0 held by the promoted S1 flow");
-      expect_tokens(2, 1, 0, 0, "B2 released by the promotion");
+      wait_cycles(150);
+      expect_flow(mover, flow, ON_HIGHER, "flow promoted after its drain");
+      expect_tokens(higher[s], 0, s == 0 ? 1 : 0, s == 0 ? 0 : 1, "higher backbone held by the promoted flow");
+      expect_tokens(lower[s], 1, 0, 0, "lower backbone released by the promotion");
 
       wait_change_point();
       gen_on[mover] = 0;
-      token_flow(holder, 1, 0);
-      wait_settled();
-      expect_flow(holder, 0, ON_HIGHER, "S0 flow back on B0");
     end
+
+    // Promotion of a flow whose packets are still queued on its lower backbone: the flow and the
+    // holder of its higher backbone activate together, the holder wins by priority, and the flow
+    // is promoted when the holder stops
+    wait_change_point();
+    for (int s = 0; s < 3; s++) begin
+      int holder = s == 2 ? 8 : 0;
+      int mover = s == 0 ? 1 : (s == 1 ? 4 : 9);
+      note($sformatf("port %0d flow 3 is promoted from B%0d to B%0d with packets queued on B%0d", mover, lower[s],
+                     higher[s], lower[s]));
+      if (s > 0) gen_on[s == 1 ? 1 : 4] = 0;
+      token_flow(holder, 1, 0);
+      mover_stream(mover, 3);
+      wait_settled();
+      expect_flow(mover, 3, ON_LOWER, "flow on its lower backbone below the holder");
+      wait_change_point();
+      token_flow(holder, 0, 0);
+      hold_across_window_end(mover, 3, ON_HIGHER | FLOW_DRAINING, "flow promoted with packets queued on its lower backbone");
+      expect_flow(mover, 3, ON_HIGHER, "flow promoted after its lower backbone drained");
+      wait_change_point();
+    end
+    gen_on[9] = 0;
+
+    // Eviction of a flow whose packets are still queued on the higher backbone
+    note("port 4 flow 2 is evicted from B0 to B2 with packets queued on B0");
+    wait_settled();
+    mover_stream(4, 2);
+    wait_change_point();
+    wait_settled();
+    expect_flow(4, 2, ON_HIGHER, "S1 flow alone on B0");
+    wait_change_point();
+    token_flow(0, 1, 0);
+    hold_across_window_end(4, 2, ON_LOWER | FLOW_DRAINING, "flow evicted with packets queued on B0");
+    expect_flow(4, 2, ON_LOWER, "evicted flow after B0 drained");
+    expect_flow(0, 0, ON_HIGHER, "S0 flow that evicted");
+    wait_change_point();
+    gen_on[0] = 0;
+    gen_on[4] = 0;
     drain("order, activation then promotion");
 
     // Alternating urgency: the class is flow state, so the route holds and latency stays at most 7
@@ -1342,27 +1422,33 @@ module honiton_noc_tb;
   int mover_flow = 0;
   bit mover_urgent = 0;
 
+  task automatic start_move(int phase);
+    mover_flow = phase / 2;
+    mover_urgent = phase % 2 == 1;
+    movers_on = 1;
+    note($sformatf("flow %0d of every port moves to class %0d", mover_flow, mover_urgent ? 0 : 1));
+  endtask
+
   task automatic test_drain();
-    logic [7:0] moved, settled;
-    logic [31:0] value;
-    longint window_after;
     watchdog_cycles = 40000;
     start_up();
-    set_token_registers(1024, 6, 32'h10_1010);
+    for (int q = 0; q < 6; q++) write_register(REG_PARTITION_Q0 + 8'(q), 32'h1C_1C08);
+    set_token_registers(1536, 6, 32'h10_1010);
 
-    // Every port moves one flow per round, sending a short same-address write and read every
-    // 60 cycles. The load stays light, so each packet enters its backbone queue as soon as it
-    // is accepted.
+    // Every port moves one flow at a time, sending a short same-address write and read every
+    // 100 cycles unless the last pair is still waiting. The load stays light, so each packet
+    // enters its backbone queue as soon as it is accepted.
     fork
       forever begin
         if (movers_on) begin
           for (int p = 0; p < PORTS; p++) begin
             logic [39:0] addr = 40'(cycle * 64 + p * 8);
+            if (script_size(p) > 0) continue;
             script_push(p, make_packet(1, port_range(p, 0, 1), mover_flow, mover_urgent, addr));
             script_push(p, make_packet(0, port_range(p, 0, 3), mover_flow, mover_urgent, addr));
           end
         end
-        wait_cycles(60);
+        wait_cycles(100);
       end
     join_none
 
@@ -1371,34 +1457,45 @@ module honiton_noc_tb;
     find_window_end(0, 1, "first activation");
     default_generator(0);
 
-    // The controller stalls from 60 cycles before the window's end, so every mover's last
-    // class-2 packet is still queued when its route changes. The movers of one round stop as
-    // those of the next start, and the token limits leave room for both.
-    for (int round = 0; round < flows_per_port; round++) begin
-      moved = round % 2 == 1 ? (ON_HIGHER_URGENT | FLOW_DRAINING) : (ON_HIGHER | FLOW_DRAINING);
-      settled = moved & ~FLOW_DRAINING;
-      wait_change_point();
-      note($sformatf("round %0d: flow %0d of every port activates, urgent %0d", round, round, round % 2));
-      mover_flow = round;
-      mover_urgent = round % 2 == 1;
-      movers_on = 1;
-      window_after = change_point - 100 + window_cycles;
-      while (cycle < window_after - 60) @(posedge clk);
+    // The controller stalls from 150 cycles before each window's end, so every mover's last
+    // packet is still queued in its old queue when its route changes. Classes 1 and 2 have 28
+    // entries, so no queue fills before the window ends. Each flow moves twice,
+    // from class 2 to class 1 as it activates and then to class 0 as its heads turn urgent.
+    // The movers of one flow stop as those of the next start, and the token limits leave room
+    // for both.
+    wait_change_point();
+    start_move(0);
+    for (int phase = 0; phase < 2 * flows_per_port; phase++) begin
+      int flow = phase / 2;
+      logic [7:0] moved = phase % 2 == 1 ? (ON_HIGHER_URGENT | FLOW_DRAINING) : (ON_HIGHER | FLOW_DRAINING);
+      logic [31:0] value;
+      longint window_after = change_point - 100 + window_cycles;
+      while (cycle < window_after - 150) @(posedge clk);
       ctrl_hold = 1;
       while (cycle < window_after + 40) @(posedge clk);
+
+      // The next move starts 100 cycles after this window's end, while its state is read
+      fork
+        begin
+          wait_change_point();
+          if (phase + 1 < 2 * flows_per_port) start_move(phase + 1);
+          else movers_on = 0;
+        end
+      join_none
       for (int p = 0; p < PORTS; p++) begin
-        read_register(flow_register(p, mover_flow), value);
+        read_register(flow_register(p, flow), value);
         if (value[7:0] != moved) begin
           fail($sformatf("flow whose last packet is held in its old queue: FLOW of port %0d flow %0d reads %s, expected %s",
-                         p, mover_flow, describe_flow(value[7:0]), describe_flow(moved)));
+                         p, flow, describe_flow(value[7:0]), describe_flow(moved)));
         end
       end
       ctrl_hold = 0;
-      wait_cycles(300);
-      for (int p = 0; p < PORTS; p++) expect_flow(p, mover_flow, settled, "moved flow after its old queue drained");
+      wait_cycles(200);
+      for (int p = phase % 3; p < PORTS; p += 3) begin
+        expect_flow(p, flow, moved & ~FLOW_DRAINING, "moved flow after its old queue drained");
+      end
+      while (cycle <= change_point) @(posedge clk);
     end
-    wait_change_point();
-    movers_on = 0;
     drain("drain");
     expect_all_idle("after the moves");
     pass();

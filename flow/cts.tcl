@@ -1,0 +1,231 @@
+# Clock trees, timing repair at both corners and legal placement
+source flow/config.tcl
+set back_dir [expr {[info exists ::env(BACK_DIR)] ? $::env(BACK_DIR) : "build/flow-back"}]
+set stage_input $back_dir/3_place.odb
+
+# Slow and fast corners. open.tcl reads the slow Liberty, and this wrapper reads each file's fast twin
+# into the second corner. The SRAM has one view, which serves both.
+define_corners ss ff
+rename read_liberty read_liberty_one
+proc read_liberty {lib} {
+  read_liberty_one -corner ss $lib
+  read_liberty_one -corner ff [string map {_SS_ _FF_} $lib]
+}
+source flow/open.tcl
+rename read_liberty {}
+rename read_liberty_one read_liberty
+
+set reports $back_dir/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# Clock wires on M5, which has 19 ohm/um against the platform's estimate of 51
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins off the tree, so that the builder does not give them a macro tree of their own
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macros(master)} continue
+  foreach name {rclk wclk} {
+    set pin [$inst findITerm $name]
+    lappend sram_clock_pins $pin
+    $pin disconnect
+  }
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off clk"
+
+set tree_buffer BUFx12f_ASAP7_75t_L
+clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] \
+  -sink_clustering_enable -repair_clock_nets
+
+# SRAM clock pins onto the nearest leaf of the register tree. A leaf is a tree buffer whose net drives
+# flops and that reaches clk through buffers only, so the SRAMs are clocked with their neighbours.
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc reaches_port {net port} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq $port}]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set flops 0
+  foreach pin [$net getITerms] {
+    if {[[$pin getMTerm] getName] eq "CLK" && [string match SDFH* [[[$pin getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$flops && [reaches_port $net clk]} {
+    lassign [[$driver getInst] getLocation] x y
+    lappend leaves [list $net $x $y]
+  }
+}
+puts "cts: [llength $leaves] leaf nets on clk"
+
+foreach pin $sram_clock_pins {
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$pin getInst] getName] \
+    [[$pin getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+# Port budgets from the mean arrival of the built tree. scan_en stays held from here on: its cfg_clk
+# input delay now counts the reference register's latency inside a bound that ignores latency, so
+# 8,000 scan enable pins missed by up to 370 ps that no mode times. Shift is judged in its own mode.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+
+# Clock gates on clk. The builder balances a gate's own subtree only roughly, and the registers behind
+# the gates came out 26 ps ahead of the others at the slow corner on average, those behind the backbone's
+# mark gates 60 ps. Delay buffers go ahead of each early gate, one a round, until its registers are
+# within half a buffer of the free registers' mean.
+proc clock_gate_of {pin} {
+  set net [$pin getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set gate_pins {}
+foreach cell [get_cells -filter "ref_name =~ ICG*"] {
+  dict set gate_pins [sta::sta_to_db_inst $cell] [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+}
+set flops {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+  set gate [clock_gate_of $iterm]
+  set root [expr {$gate eq "" ? [$iterm getNet] : [[$gate findITerm CLK] getNet]}]
+  if {[reaches_port $root clk]} {
+    lappend flops [list $gate $pin]
+  }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set delay_buffer BUFx2_ASAP7_75t_L
+set delay_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  set free {}
+  set gated {}
+  foreach flop $flops {
+    lassign $flop gate pin
+    set arrival [get_property $pin arrival_max_rise]
+    if {$gate eq ""} {
+      lappend free $arrival
+    } else {
+      dict lappend gated $gate $arrival
+    }
+  }
+  set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+  set inserted 0
+  dict for {gate arrivals} $gated {
+    set early [expr {$free_mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$early < 12.0} continue
+    set clock_pin [dict get $gate_pins $gate]
+    lassign [$gate getLocation] x y
+    insert_buffer -buffer_cell $delay_buffer -load_pins $clock_pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_gate_delay -net_name clock_gate_delay
+    incr inserted
+  }
+  puts [format "cts: round %d, free registers' mean %.1f ps, %d gates delayed" $round $free_mean $inserted]
+  incr delay_buffers $inserted
+  if {!$inserted} break
+  estimate_parasitics -placement
+}
+
+detailed_placement
+write_db $back_dir/4_1_tree.odb
+
+# Setup at the slow corner and hold at the fast one
+proc timing_summary {file label} {
+  foreach scene {ss ff} side {max min} check {setup hold} {
+    set corner [sta::find_scene $scene]
+    puts $file [format "%-6s %-5s %s  wns %.1f ps  tns %.1f ps" $label $check $scene \
+      [sta::time_sta_ui [sta::worst_slack_scene $corner $side]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner $side]]]
+  }
+}
+
+estimate_parasitics -placement
+set summary [open $reports/4_cts_summary.rpt w]
+timing_summary $summary tree
+report_clock_skew -digits 1 > $reports/4_cts_skew_before_repair.rpt
+
+# Setup and hold at both corners. An input register's hold is timed from the mean-arrival register's
+# early clock to its own late one, with no credit for their shared tree, so every one of them needs
+# about 50 ps of delay at the fast corner. Buffers alone took 12,000 cells and stopped at the
+# buffer limit (RSZ-0060), so the kit's delay cells are freed for hold.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+set setup_margin_ps 0
+set hold_margin_ps 5
+repair_timing -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps -verbose
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Reports
+estimate_parasitics -placement
+timing_summary $summary repair
+foreach scene {ss ff} side {max min} check {setup hold} {
+  report_checks -path_delay $side -scenes $scene -group_path_count 10 -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1 > $reports/4_cts_$check.rpt
+}
+
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+puts $summary [format "cells %d  slvt %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+close $summary
+report_clock_skew -digits 1 > $reports/4_cts_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.rpt
+
+write_db $back_dir/4_cts.odb

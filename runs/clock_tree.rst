@@ -1,0 +1,99 @@
+Clock tree runs
+===============
+
+``flow/cts.tcl`` builds the trees of ``clk`` and ``cfg_clk`` on the placed database, hangs the
+SRAMs on the register tree, delays the early clock gates, and then repairs setup at the slow
+corner and hold at the fast one in a single session (SS and FF Liberty, the SRAM's one view in
+both). ``make clock-report`` runs ``scripts/clock_report.tcl``, which measures each register's
+rising-edge arrival midway between its early and late values, as sign-off does, and fails when a
+port register lies further than 5% of the period or 30 ps from the mean (58.8 ps on ``clk``,
+500 ps on ``cfg_clk``) or sits behind a clock gate.
+
+The tree is built from ``BUFx12f_ASAP7_75t_L`` only, with clock wires estimated on M5
+(``set_wire_rc -clock -layer M5``). The clock pin is at the south edge centre, so the first
+branch runs up the centre column between the backbone tiles before the H-tree splits east and
+west. ``cfg_clk`` gets its own small tree over the register port in the south.
+
+SRAM clocks
+-----------
+
+The 24 SRAM clock pins (``rclk``, ``wclk``) are taken off ``clk`` before the tree is built and
+connected afterwards to the nearest of the 403 leaf nets of the register tree, at most 8.2 um
+from the leaf buffer. The SRAMs then arrive 18 to 30 ps after the registers' mean at SS, where a
+macro tree of their own would have put them well ahead of it.
+
+Run 1: the scan enable and the clock gates
+------------------------------------------
+
+The first run was stopped in setup repair, which was working through 8,000 failing endpoints,
+almost all of them scan enable pins::
+
+    [INFO RSZ-0094] Found 8000 endpoints with setup violations.
+           0* | ... | -371.263 | ... | 8000 | u_regs.u_committed_gate.u_icg/SE
+
+The flow times ``scan_en`` as a free input. Once the clocks are propagated, its ``cfg_clk`` input
+delay starts at the reference register's latency (373 ps), but the bound it meets is the
+``set_max_delay 1176.5 -ignore_clock_latency`` of the crossing, so the latency counts against it
+only once. No mode times these paths, since functional mode holds ``scan_en`` at 0 and shift mode
+has 10 ns. From the tree on, the flow keeps ``scan_en`` held as the functional mode does.
+
+The same run showed the registers behind clock gates early. The builder puts the 104 gates on
+``clk`` on a tree of their own and balances their subtrees only roughly. Their registers came
+out 26 ps ahead of the mean on average, and those behind the backbone's mark gates 62 ps ahead,
+past the 58.8 ps bound.
+
+Run 2: delay buffers ahead of the gates
+---------------------------------------
+
+After the tree, the script compares each gate's registers with the mean of the ungated ones and
+puts a ``BUFx2_ASAP7_75t_L`` ahead of the gate where they are more than 12 ps early, in up to
+three rounds (71, 23 and 7 buffers). Hold repair with buffers only and a 10 ps margin then ran
+into the buffer limit::
+
+    [INFO RSZ-0032] Inserted 11946 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Most of the misses were input registers. An input's hold is timed from the mean-arrival
+register's early clock to the capturing register's late clock, and the shared part of the tree
+earns no credit, so each input register needs about 46 ps of delay at FF::
+
+    243.4   bb_link_flit[12]$_DFF_P_/CLK (reference, early)
+    258.2   g_port[11].u_port.entry1_flit[91]$_DFF_P_/D
+    304.0   data required time (late clock 290.4, uncertainty 8.0, hold 5.6)
+    -45.8   slack (VIOLATED)
+
+Run 3: delay cells for hold
+---------------------------
+
+The kit's delay cells ``HB1xp67`` to ``HB4xp67`` (kept out by the flow's ``*xp*`` pattern) are
+freed for hold repair, and the hold margin is 5 ps. Repair then needed 4,245 cells, 4,240 of them
+delay cells, and met both checks on placement estimates.
+
+==================================  ==============  ==============  ==============
+Figure                              Run 1           Run 2           Run 3
+==================================  ==============  ==============  ==============
+clk mean arrival SS / FF (ps)       345.9 / 204.3   350.8 / 207.0   348.8 / 205.7
+clk skew SS / FF (ps)               108.8 / 64.3    52.3 / 33.3     53.3 / 33.6
+gated registers from the mean (ps)  -25.7           -8.4            -8.7
+worst port register SS / FF (ps)    -61.8 / -37.9   -25.3 / -17.8   -25.6 / -17.7
+cfg_clk mean SS, skew SS (ps)       251.8, 23.3     251.8, 23.3     251.1, 23.1
+setup SS before repair (ps)         -371 (scan)     -154.9          -154.9
+hold FF before repair (ps)                          -44.1           -44.1
+hold cells                                          11,946 (limit)  4,245
+setup / hold after repair (ps)      stopped         stopped         +1.4 / +1.4
+standard cells                                                      58,976
+==================================  ==============  ==============  ==============
+
+Skew here is the spread of the registers' midpoint arrivals. The setup misses before repair were
+the clock gates' enables, since a gate is clocked about 150 ps before the registers that drive
+its enable. Sizing and 30 buffers cleared them.
+
+Open
+----
+
+``make clock-report`` still fails on 12 port registers behind clock gates. They are not
+functional ports but the ends of scan chains 6 to 12, where the chains start or end on flow
+table, record or mark registers (for example ``scan_in[12]`` into
+``g_backbone[0].u_backbone.g_link[0].u_queue.last_mark[18]``). The stitching picks chain ends by
+location only. With the gate delays they are within the bound (worst -25.6 ps at SS), but they
+are still gated.

@@ -13,6 +13,11 @@ request_latency_cycles    ``latency``, zero load                         6
 response_latency_cycles   ``latency``, zero load                         2
 ========================  =============================================  ==================
 
+Coverage
+--------
+
+``signoff run --only coverage`` on commit ``1d11fa1`` passed with 99.2% of the RTL's lines and 98.2% of its branches covered by the eleven runs (200 s).
+
 Mutants
 -------
 

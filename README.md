@@ -26,6 +26,7 @@ Figures are from commit `d83d036` (the RTL of the satellite's re-claim rule) unl
 | SLVT share | at most 35% of cells | 0% | `make slvt-share` |
 | Scan | full scan, 16 chains, per domain | 15 chains of 655 or 656 on `clk`, one of 556 on `cfg_clk`; shift passes on all | `make scan-shift` |
 | Mutants | 26 of 30, 14 of 20 in control | pass | `make test` |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | `signoff run --only coverage` |
 | Layers | signals M1 to M7 | set in the flow; not yet routed on this RTL | |
 | Static IR drop | at most 3% per rail | not measured yet | |
 | Routing, DRC, LVS, antennas | clean | not measured yet | |
@@ -39,7 +40,7 @@ Closed: the specification ([doc/interface.rst](doc/interface.rst), [doc/plan.rst
 Open:
 
 * The clock tree, routing and GDS stages (`flow/cts.tcl`, `flow/route.tcl`, `flow/finish.tcl`, `flow/backend.mk`) work through the clock tree and global route on the netlist of commit `59a3060`, and detailed routing of that netlist was still running when these figures were taken. They start from their own copy of the placed database in `build/flow-back/` and are not yet chained to `make place`.
-* Coverage has not been measured on the committed RTL, and gate-level simulation, equivalence, crossings on the final netlist, power, IR drop, DRC and LVS have not run.
+* Gate-level simulation, equivalence, crossings on the final netlist, power, IR drop, DRC and LVS have not run. Coverage passes but is not yet in CI, which adds it at the netlist freeze.
 * The RTL is not frozen, so the outline still follows the netlist.
 * Six to eight mutants survive the bench, within the bars; they are listed in [runs/verification.rst](runs/verification.rst) and need better tests.
 * Revision B, the change order, has not started.

@@ -226,7 +226,7 @@ Registers come in three kinds. Staged registers are written by software. A write
    * - 0x03
      - ``WINDOW``
      - staged, live
-     - [15:0] activity window in cycles; 0 is read as 1
+     - [15:0] activity window in cycles; the fabric takes 0 as 1
      - 1024
    * - 0x04
      - ``THRESHOLD``
@@ -236,7 +236,7 @@ Registers come in three kinds. Staged registers are written by software. A write
    * - 0x05
      - ``ROOT_WEIGHT``
      - staged, live
-     - [3:0] B0, [7:4] B1, [11:8] B2; 0 is read as 1
+     - [3:0] B0, [7:4] B1, [11:8] B2; the fabric takes 0 as 1
      - 0x124
    * - 0x06
      - ``MC_CREDITS``
@@ -251,7 +251,7 @@ Registers come in three kinds. Staged registers are written by software. A write
    * - 0x08 to 0x0A
      - ``QUEUE_WEIGHT_B0`` to ``_B2``
      - staged, live
-     - [3:0] link 0 class 0, [7:4] link 0 class 1, [11:8] link 0 class 2, [15:12] to [23:20] the same for link 1; 0 is read as 1
+     - [3:0] link 0 class 0, [7:4] link 0 class 1, [11:8] link 0 class 2, [15:12] to [23:20] the same for link 1; the fabric takes 0 as 1
      - 0x148148
    * - 0x10 to 0x15
      - ``PARTITION_Q0`` to ``_Q5``
@@ -277,9 +277,9 @@ Registers come in three kinds. Staged registers are written by software. A write
      - ``FLOW_S{s}_F{f}``
      - fabric status
      - [0] active, [1] urgent, [2] holds a token of the higher backbone, [3] holds a token of the lower backbone, [4] route link (0 higher, 1 lower), [6:5] route class, [7] waiting for a drain
-     - 0
+     - 0x40 (inactive, class 2 on the higher backbone's link)
 
-Other numbers read 0 and ignore writes, and are acknowledged like any other access.
+Other numbers read 0 and ignore writes, and are acknowledged one cycle after the access is taken. Registers read back what was written, so a weight or window of 0 reads 0 although the fabric takes it as 1. Reserved bits read 0.
 
 A write to a ``PARTITION`` register is refused unless each of its three sizes is at least 8 and they add up to 64. A refused write leaves the register unchanged and sets ``STATUS[0]``. A write to ``COMMIT`` while a commit is in progress is acknowledged once the earlier commit has completed.
 
@@ -314,14 +314,14 @@ Resets
 
 A fabric reset alone empties every queue, drops every packet in flight, deactivates every flow, restores token and credit counts, and clears ``GAP`` and ``UNKNOWN_ID``. While it is asserted, and from the first edge of ``clk`` after ``rst_n`` falls, every ready and valid output of the fabric is low, so no transfer completes on that edge. The register port keeps working. When the reset ends, the fabric loads the committed set from the register port, and only then raises its ready outputs. This takes about 30 cycles of ``clk`` with ``cfg_clk`` running, and waits for the register port if that is in reset too.
 
-A configuration reset alone returns every staged register and the committed set to their reset values, and clears ``STATUS``. ``cfg_ack`` is low from the first edge of ``cfg_clk`` after ``cfg_rst_n`` falls. The fabric keeps running on the values it holds, and the next fabric reset loads the reset values. A commit that is in progress when the configuration reset asserts may or may not reach the fabric.
+A configuration reset alone returns every staged register and the committed set to their reset values, and clears ``STATUS[1:0]``. ``STATUS[2]`` keeps showing whether the fabric is configured. ``cfg_ack`` is low from the first edge of ``cfg_clk`` after ``cfg_rst_n`` falls. The fabric keeps running on the values it holds, and the next fabric reset loads the reset values. A commit that is in progress when the configuration reset asserts may or may not reach the fabric.
 
 Ordering and arbitration
 ------------------------
 
 The block keeps the order of every flow: the flits of one flow leave on ``mc_req`` in the order in which they entered, whatever route changes happen in between. The order between different flows is free, within the weights below. Two packets of different flows to the same address can therefore leave in either order. Requesters that need an order between them must use one flow.
 
-Each satellite measures every flow over the activity window. At the window's end a flow is active if it sent at least ``THRESHOLD`` heads in the window, and urgent if any of those heads had ``urgent`` set. An active flow asks for a token of its satellite's higher backbone, or of the lower one if the higher has none for it. An active urgent flow with a token travels in class 0, an active flow with a token in class 1, and every other flow in class 2 on its last route. The token rules follow the reference thesis "Quality-of-Service for Network-on-Chip-based Smartphone/Tablet Systems-on-Chip", section 4.2, as detailed in the plan.
+Each satellite measures every flow over the activity window, which starts when the fabric is configured after a reset and repeats every ``WINDOW`` cycles. A head is counted one cycle after the satellite sends it on a link, so a head sent in a window's last cycle counts in the next window. At the window's end a flow is active if it sent at least ``THRESHOLD`` heads in the window, and urgent if any of those heads had ``urgent`` set. An active flow asks for a token of its satellite's higher backbone, or of the lower one if the higher has none for it. An active urgent flow with a token travels in class 0, an active flow with a token in class 1, and every other flow in class 2 on its last route. The token rules follow the reference thesis "Quality-of-Service for Network-on-Chip-based Smartphone/Tablet Systems-on-Chip", section 4.2, as detailed in the plan.
 
 A queue weight W lets a virtual queue send up to W packets in a row while it has packets, before the round-robin moves to the next virtual queue. The root weights work the same way between backbones. A weight of 0 is read as 1.
 

@@ -505,11 +505,6 @@ module noc_reference
   longint last_commit_cfg = -1000;
   longint cfg_release_cfg = 0;
 
-  // Last read, for the bench
-  logic [31:0] last_read_data;
-  longint last_read_taken_cycle;
-  longint last_read_ack_cycle;
-
   task automatic complete_write();
     int address = int'(access_addr);
     case (address)
@@ -621,9 +616,6 @@ module noc_reference
         end
         if (access_write) complete_write();
         else check_read(cfg_rdata);
-        last_read_data = cfg_rdata;
-        last_read_taken_cycle = access_taken_cycle;
-        last_read_ack_cycle = cycle;
         access_pending = 0;
       end else if (access_pending && cfg_cycle - access_taken_cfg > 64) begin
         fail($sformatf("no cfg_ack 64 cycles after an access to register %h", access_addr));

@@ -1,4 +1,4 @@
-// Bench constants, written from the interface document, and shared helpers
+// Bench constants from the interface document, and the random and failure functions of the bench
 package noc_tb_pkg;
 
   // Sizes

@@ -5,30 +5,40 @@ Each row is one run of the flow on the RTL of its day, at the slow corner with i
 WNS and TNS are for the functional mode unless marked "flow" (``scan_en`` free). Hold, overflow
 and DRC come with the later stages. The records beside this file say what each run decided.
 
-====  ======================================  ===============  ==========  ==========  ====  ========  ===  ==============
-Run   Change                                  Stage reached    WNS (ps)    TNS (ps)    Hold  Overflow  DRC  Cell area
-====  ======================================  ===============  ==========  ==========  ====  ========  ===  ==============
-1     first synthesis, buffer library first   synthesis        ABC crash                                    
-2     library order as the platform's         floorplan                                                     8,105 um2
-3     timing-driven and routability-driven    global place     flow -4 ns                                   
+====  ======================================  ===============  ==========  ==========  ======  ========  =====  ===============
+Run   Change                                  Stage reached    WNS (ps)    TNS (ps)    Hold    Overflow  DRC    Cell area
+====  ======================================  ===============  ==========  ==========  ======  ========  =====  ===============
+1     first synthesis, buffer library first   synthesis        ABC crash
+2     library order as the platform's         floorplan                                                         8,105 um2
+3     timing-driven and routability-driven    global place     flow -4 ns
       placement, no fanout limit
-4     fanout limit 20, timing-driven          placed           flow +36.1  flow 0                           7,624 um2
-5     wirelength-driven global placement      placed           flow -15.5  flow -226                        7,624 um2
-6     tie cells at their loads, second        placed           -11.1       -32.0                            7,853 um2
+4     fanout limit 20, timing-driven          placed           flow +36.1  flow 0                               7,624 um2
+5     wirelength-driven global placement      placed           flow -15.5  flow -226                            7,624 um2
+6     tie cells at their loads, second        placed           -11.1       -32.0                                7,853 um2
       slew repair                                              flow -11.1  flow -541
-7     newer satellite RTL                     placed           -2.9        -8.7                             7,906 um2
-8     test_mode freed for the whole flow      placed           -3,176      -3,186                           7,907 um2
-9     test_mode at 0, one slew repair at 1    placed           -2.9        -8.7                             7,906 um2
+7     newer satellite RTL                     placed           -2.9        -8.7                                 7,906 um2
+8     test_mode freed for the whole flow      placed           -3,176      -3,186                               7,907 um2
+9     test_mode at 0, one slew repair at 1    placed           -2.9        -8.7                                 7,906 um2
                                                                flow -2.9   flow -9.9
-10    satellite re-claim rule, one retire     placed           -5.4        -72.7                            7,918 um2
+10    satellite re-claim rule, one retire     placed           -5.4        -72.7                                7,918 um2
       copy per satellite                                       flow -8.6   flow -235
-====  ======================================  ===============  ==========  ==========  ====  ========  ===  ==============
+B1    clock tree with scan_en free            clock tree       stopped
+B2    delay buffers ahead of clock gates;     clock tree       stopped
+      hold repair hit its buffer limit
+B3    delay cells freed for hold              clock tree       +1.4        0           +1.4                     58,976 cells
+B4    global route, repair at SS and FF       global route     -2.5        -9.7        +5.0    0                60,034 cells
+B5    detailed route, first two passes        detailed route                                             2,352
+====  ======================================  ===============  ==========  ==========  ======  ========  =====  ===============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and
 after it from run 6 on. Runs 4 to 9 used ``FLOWS`` = 16. Run 7 left 78 reset pins at 840 ps of
 slew, which runs 8 and 9 dealt with. Run 10 is the current one, on the RTL of the commit that
 adds the satellite's re-claim rule.
 
+Runs B1 to B5 are the back end, on its own copy of run 9's placed database in ``build/flow-back/``,
+so they precede the satellite change of run 10. Their hold column is at the fast corner.
+
 Records: ``synthesis.rst`` (runs 1 and 2, cell counts), ``floorplan.rst`` (the outline, pins and
-SRAM tiles), ``placement.rst`` (runs 3 to 9 and the failing paths), ``checks.rst`` (the flow's
-own checks on bad inputs).
+SRAM tiles), ``placement.rst`` (runs 3 to 10 and the failing paths), ``checks.rst`` (the flow's
+own checks on bad inputs), ``clock_tree.rst`` (runs B1 to B3), ``protocol_models.rst`` (the
+Murphi models) and ``verification.rst`` (bench, coverage and mutants).

@@ -37,6 +37,7 @@
       "+test=config_reset",
       "+test=tokens",
       "+test=evict_release",
+      "+test=reclaim",
       "+test=order",
       "+test=drain",
       "+test=config",

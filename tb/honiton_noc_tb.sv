@@ -1228,6 +1228,78 @@ module honiton_noc_tb;
     pass();
   endtask
 
+  // Run: a group 0 flow that a stale count left below a group 1 flow claims its backbone back.
+  // The S0 flow that holds B0 stops in the window in which another S0 flow starts, while an S1
+  // flow waits on B2 for B0. Which claim reaches B0 first depends on timing, so only the settled
+  // state is checked, once for each start of the new flow within the window.
+  task automatic test_reclaim();
+    int a_port = 0;
+    int b_port = 1;
+    int d_port = 4;
+    int start_delays [] = '{0, 40, 100, 160, 240, 380};
+    logic [31:0] b_value;
+    logic [31:0] d_value;
+    logic [31:0] tokens_b0;
+    watchdog_cycles = 80000;
+    start_up();
+    set_token_registers(512, 4, 32'h01_0101);
+    token_flow(a_port, 1, 0);
+    find_window_end(a_port, 0, "S0 flow activation");
+
+    foreach (start_delays[phase]) begin
+      int reads = 0;
+      int reads_with_s1 = 0;
+
+      // a on B0, d below it on B2
+      note($sformatf("phase %0d: S0 holds B0 and S1 waits on B2", phase));
+      wait_change_point();
+      token_flow(a_port, 1, 0);
+      token_flow(d_port, 1, 0);
+      wait_settled();
+      expect_flow(a_port, 0, ON_HIGHER, "S0 flow before the exchange");
+      expect_flow(d_port, 0, ON_LOWER, "S1 flow before the exchange");
+      expect_tokens(0, 0, 1, 0, "B0 before the exchange");
+      expect_tokens(2, 0, 1, 0, "B2 before the exchange");
+
+      // a stops and b starts in one window
+      note($sformatf("phase %0d: S0 flow a stops, S0 flow b starts %0d cycles later", phase, start_delays[phase]));
+      wait_change_point();
+      token_flow(a_port, 0, 0);
+      wait_cycles(start_delays[phase]);
+      token_flow(b_port, 1, 0);
+
+      // S1 may hold B0 for a while, which only shows which way the race went
+      while (cycle < change_point + 3 * window_cycles + 60) begin
+        read_register(REG_TOKENS_B0, tokens_b0);
+        reads++;
+        if (tokens_b0[20:16] != 0) reads_with_s1++;
+      end
+      note($sformatf("phase %0d: TOKENS_B0 showed an S1 token in %0d of %0d reads", phase, reads_with_s1, reads));
+
+      read_register(flow_register(b_port, 0), b_value);
+      read_register(flow_register(d_port, 0), d_value);
+      if (!b_value[0] || !b_value[2]) begin
+        fail($sformatf("phase %0d: S0 flow b reads %s once settled, but must hold B0's token", phase,
+                       describe_flow(b_value[7:0])));
+      end
+      if (!d_value[0] || d_value[2] || !(d_value[3] && d_value[4] || d_value[6:5] == 2)) begin
+        fail($sformatf("phase %0d: S1 flow d reads %s once settled, but must be on B2 or in class 2", phase,
+                       describe_flow(d_value[7:0])));
+      end
+      expect_tokens(0, 0, 1, 0, "B0 once settled");
+      expect_tokens(1, 1, 0, 0, "B1 once settled");
+
+      // Every flow stops
+      wait_change_point();
+      for (int p = 0; p < PORTS; p++) gen_on[p] = 0;
+      wait_settled();
+      for (int b = 0; b < BACKBONES; b++) expect_tokens(b, 1, 0, 0, "every token free between phases");
+    end
+    drain("reclaim");
+    expect_all_idle("after the exchanges");
+    pass();
+  endtask
+
   // A flow sending same-address writes and reads, 2 heads every 20 cycles
   function automatic void mover_stream(int port, int flow);
     default_generator(port);
@@ -1797,6 +1869,7 @@ module honiton_noc_tb;
       "config_reset": test_config_reset();
       "tokens": test_tokens();
       "evict_release": test_evict_release();
+      "reclaim": test_reclaim();
       "order": test_order();
       "drain": test_drain();
       "config": test_config();

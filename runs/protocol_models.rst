@@ -31,4 +31,4 @@ Fault variants
 
 ``make model-faults`` removes one rule from each model and passes only if rumur reports the named invariant. Without the ignored release, the message model loses token conservation: f and g both claim B0's only token at one window end, f goes inactive, B0 grants f and then evicts it for g, and f's release arrives afterwards and frees a second token. Without the drain wait after a second route change, the cycle model lets a packet of flow 0 on (B1, class 2) retire ahead of its older packet on (B0, class 2). Each check was also seen to fail on a one-line mutant of the model, and a run past its time limit fails.
 
-The testbench covers the first trace in its ``evict_release`` run and the design-review case of the second in its ``order`` and ``drain`` runs.
+The testbench covers the eviction crossing a release in its ``evict_release`` run, the stale-count fault in its ``reclaim`` run (which fails on the satellite without the re-claim rule), and the design-review case of the drain wait in its ``order`` and ``drain`` runs.

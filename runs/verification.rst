@@ -1,7 +1,7 @@
 Verification runs
 =================
 
-The testbench in ``tb/`` was written from the interface specification and runs eleven cases against the reference model in ``model/noc_reference.sv``. Sign-off builds it with Verilator and runs each case from the project's root. On commit ``d83d036`` every case passes (``signoff run --only design,bench``, 201 s with the build, about 4 s of simulation).
+The testbench in ``tb/`` was written from the interface specification and runs twelve cases against the reference model in ``model/noc_reference.sv``. Sign-off builds it with Verilator and runs each case from the project's root. Every case passes on the current RTL (``signoff run --only design,bench``, about 180 s with the build and 4 s of simulation). The twelfth, ``reclaim``, was added for the stale-count fault that the token model found, and fails on the satellite before the re-claim rule.
 
 ========================  =============================================  ==================
 Figure                    Run                                            Value
@@ -16,7 +16,7 @@ response_latency_cycles   ``latency``, zero load                         2
 Coverage
 --------
 
-``signoff run --only coverage`` on commit ``1d11fa1`` passed with 99.2% of the RTL's lines and 98.2% of its branches covered by the eleven runs (200 s).
+``signoff run --only coverage`` on commit ``1d11fa1`` passed with 99.2% of the RTL's lines and 98.2% of its branches covered by the eleven runs of that commit (200 s).
 
 Mutants
 -------

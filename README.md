@@ -35,7 +35,7 @@ Figures are from commit `d83d036` (the RTL of the satellite's re-claim rule) unl
 
 The block is not signed off. No whole `signoff run` has been made yet, and [signoff/pending](signoff/pending) lists every check that has not passed.
 
-Closed: the specification ([doc/interface.rst](doc/interface.rst), [doc/plan.rst](doc/plan.rst)), the review table with both cases of the second review, the Murphi models of the token protocol (which found two faults in the plan, now fixed in the plan and the satellite), the full RTL at `FLOWS` = 16, the testbench with eleven runs and its reference model, mutants, the constraints for both modes, and the flow through placement with scan flops swapped in and the chains stitched. CI runs `make ci` (about 22 minutes on this machine), which holds the flow to the floorplan and scan targets and runs the early sign-off on the placed database.
+Closed: the specification ([doc/interface.rst](doc/interface.rst), [doc/plan.rst](doc/plan.rst)), the review table with both cases of the second review, the Murphi models of the token protocol (which found two faults in the plan, now fixed in the plan and the satellite), the full RTL at `FLOWS` = 16, the testbench with twelve runs and its reference model, mutants, the constraints for both modes, and the flow through placement with scan flops swapped in and the chains stitched. CI runs `make ci` (about 22 minutes on this machine), which holds the flow to the floorplan and scan targets and runs the early sign-off on the placed database.
 
 Open:
 

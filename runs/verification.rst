@@ -21,15 +21,16 @@ Coverage
 Mutants
 -------
 
-``signoff run --only lock,design,bench,mutants`` passed on commit ``59a3060`` (386 s) and again in a clean clone run by ``.ci/run`` (404 s). Both runs met the bars, but these mutants survived, and each needs a better test:
+``signoff run --only lock,design,bench,mutants`` passed on commit ``59a3060`` (386 s), in a clean clone run by ``.ci/run`` (404 s), and on the twelve runs of the current bench (387 s). All met the bars, but these mutants survived the last run, and each needs a better test:
 
-* ``noc_satellite`` line 431, ``higher_free`` stuck at 1.
-* ``noc_satellite`` line 444, a token bit stuck at 0 in the claim choice.
-* ``noc_satellite`` line 339, three mutants of the head-sent decode (``send[link] && send_head[link]`` stuck at 0 or 1, the flow compare stuck at 0).
-* ``noc_satellite`` line 640, bit 0 of a drain record stuck at 0 (first run only).
-* ``noc_regs`` line 202, ``!move_active`` stuck at 1 in the committed set's clock-gate enable. It matters only when a synchronizer resolves a cycle late, which a zero-delay simulation never does.
+* ``noc_satellite`` line 436, ``higher_free`` stuck at 1.
+* ``noc_satellite`` line 451, a token bit stuck at 0 in the claim choice.
+* ``noc_satellite`` line 341, two mutants of the head-sent decode (``send[link] && send_head[link]`` stuck at 1, the flow compare stuck at 0). With either on, no run's output changes.
+* ``noc_satellite`` line 649, bit 0 of a drain record stuck at 0.
+* ``noc_satellite`` line 285, one partition bit inverted in the zero test of the credit load. It changes the result only for a size of 64, which a legal partition write never gives.
+* ``noc_regs`` line 202, ``!move_active`` stuck at 1 in the committed set's clock-gate enable. It matters only when a synchronizer resolves a cycle late, which a zero-delay simulation never does, and the interface leaves a commit that meets a configuration reset free to land or not.
 * ``noc_backbone`` line 343, the grant to a claim from a flow that already holds the token. The Murphi models show that such a claim never arrives once releases leave ahead of claims, so no test can reach it.
 
-The survivor list moved between the two runs on the same RTL, so the draw or the bench's timing is not fully repeatable yet. The satellite lines above refer to commit ``59a3060``; the re-claim rule moved them slightly.
+The survivor list moved between runs on the same RTL, so the draw or the bench's timing is not fully repeatable yet.
 
 The project's own checks on commit ``d83d036``: ``make reset-xcheck`` passes (807 ``clk`` and 95 ``cfg_clk`` edges, every control output known, none high on the first edge of a reset), ``make scan-shift`` passes on all 16 chains of the placed netlist of run 9, and each was seen to fail on a bad input.

@@ -27,7 +27,8 @@ B2    delay buffers ahead of clock gates;     clock tree       stopped
       hold repair hit its buffer limit
 B3    delay cells freed for hold              clock tree       +1.4        0           +1.4                     58,976 cells
 B4    global route, repair at SS and FF       global route     -2.5        -9.7        +5.0    0                60,034 cells
-B5    detailed route, first two passes        detailed route                                             2,352
+B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7       -6.6              0      59,254 cells
+      and stream
 ====  ======================================  ===============  ==========  ==========  ======  ========  =====  ===============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and

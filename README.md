@@ -18,8 +18,8 @@ Figures are from commit `d83d036` (the RTL of the satellite's re-claim rule) unl
 | Response throughput | at least 0.99 flit per cycle | 1.00 | bench `workload` |
 | Request latency, zero load | at most 7 cycles | 6 | bench `latency` |
 | Response latency, zero load | at most 4 cycles | 2 | bench `latency` |
-| Setup at 850 MHz, SS, 5% OCV, 35 ps uncertainty | slack at least 0 | -5.4 ps placed (ideal clocks); +1.4 ps after the clock tree; -2.5 ps after global route and repair | runs 10, B3, B4 |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | +1.4 ps after the clock tree; +5.0 ps after global route and repair | runs B3, B4 |
+| Setup at 850 MHz, SS, 5% OCV, 35 ps uncertainty | slack at least 0 | -5.4 ps placed (ideal clocks); +1.4 ps after the clock tree; -2.5 ps after global route and repair; -29.6 ps routed (flow's own extraction) | runs 10, B3 to B5 |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | +1.4 ps after the clock tree; +5.0 ps after global route and repair; -6.6 ps routed | runs B3 to B5 |
 | Size | about 48,000 cells | 50,554 logic cells at synthesis, 53,174 placed, 58,976 after the clock tree | [runs/synthesis.rst](runs/synthesis.rst) |
 | Outline | 1.5:1, west and east long | die 127.44 x 191.16 um, core 123.12 x 184.68 um | [runs/floorplan.rst](runs/floorplan.rst) |
 | Starting utilization | 46% | 46.15% at floorplan, 47.3% placed | `make utilization` |
@@ -29,7 +29,7 @@ Figures are from commit `d83d036` (the RTL of the satellite's re-claim rule) unl
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | `signoff run --only coverage` |
 | Layers | signals M1 to M7 | global route on M2 to M7 with no overflow | run B4 |
 | Static IR drop | at most 3% per rail | not measured yet | |
-| Routing, DRC, LVS, antennas | clean | not measured yet | |
+| Routing, DRC, LVS, antennas | clean | router's check 0 markers on the netlist of `59a3060`; sign-off's DRC and LVS not run | run B5 |
 
 ## Status
 
@@ -39,7 +39,7 @@ Closed: the specification ([doc/interface.rst](doc/interface.rst), [doc/plan.rst
 
 Open:
 
-* The clock tree, routing and GDS stages (`flow/cts.tcl`, `flow/route.tcl`, `flow/finish.tcl`, `flow/backend.mk`) work through the clock tree and global route on the netlist of commit `59a3060` (0 overflow, -2.5 ps setup, +5.0 ps hold after repair), and detailed routing of that netlist was still running, at 2,352 violations after its first optimization pass, when these figures were taken. They start from their own copy of the placed database in `build/flow-back/` and are not yet chained to `make place`.
+* The clock tree, routing and GDS stages (`flow/cts.tcl`, `flow/route.tcl`, `flow/finish.tcl`, `flow/backend.mk`) work through the clock tree and global route on the netlist of commit `59a3060` (0 overflow, -2.5 ps setup, +5.0 ps hold after repair), and detailed routing of that netlist finished with no router marker and a streamed GDS, at -29.6 ps setup (SS) and -6.6 ps hold (FF) by the flow's own extraction. A scripted ECO stage (`flow/eco.tcl`) on that routed database was running when these figures were taken. They start from their own copy of the placed database in `build/flow-back/` and are not yet chained to `make place`.
 * Gate-level simulation, equivalence, crossings on the final netlist, power, IR drop, DRC and LVS have not run. Coverage passes but is not yet in CI, which adds it at the netlist freeze.
 * The RTL is not frozen, so the outline still follows the netlist.
 * Six to eight mutants survive the bench, within the bars; they are listed in [runs/verification.rst](runs/verification.rst) and need better tests.

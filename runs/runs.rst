@@ -37,7 +37,10 @@ slew, which runs 8 and 9 dealt with. Run 10 is the current one, on the RTL of th
 adds the satellite's re-claim rule.
 
 Runs B1 to B5 are the back end, on its own copy of run 9's placed database in ``build/flow-back/``,
-so they precede the satellite change of run 10. Their hold column is at the fast corner.
+so they precede the satellite change of run 10. Their hold column is at the fast corner, and B5's
+slack comes from the flow's own extraction, not from sign-off. ``routed_b5.png`` beside this file
+is run B5's GDS, drawn by ``scripts/layout_picture.py`` (west on the left, SRAM tiles in the centre
+column).
 
 Records: ``synthesis.rst`` (runs 1 and 2, cell counts), ``floorplan.rst`` (the outline, pins and
 SRAM tiles), ``placement.rst`` (runs 3 to 10 and the failing paths), ``checks.rst`` (the flow's

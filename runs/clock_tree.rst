@@ -10,9 +10,11 @@ port register lies further than 5% of the period or 30 ps from the mean (58.8 ps
 500 ps on ``cfg_clk``) or sits behind a clock gate.
 
 The tree is built from ``BUFx12f_ASAP7_75t_L`` only, with clock wires estimated on M5
-(``set_wire_rc -clock -layer M5``). The clock pin is at the south edge centre, so the first
-branch runs up the centre column between the backbone tiles before the H-tree splits east and
-west. ``cfg_clk`` gets its own small tree over the register port in the south.
+(``set_wire_rc -clock -layer M5``). From the clock pin at the south edge centre (63.7 um), a
+trunk of three buffers runs up the backbone column, at (76, 32), (63, 64) and (50 to 76, 96) um,
+to the middle of the die. There the H-tree splits north and south (y = 73 and 117 um) and then
+east and west (x = 28 to 31 and 74 to 75 um). ``cfg_clk`` gets its own small tree over the
+register port in the south.
 
 SRAM clocks
 -----------

@@ -39,8 +39,9 @@ Closed: the specification ([doc/interface.rst](doc/interface.rst), [doc/plan.rst
 
 Open:
 
-* The clock tree, routing and GDS stages (`flow/cts.tcl`, `flow/route.tcl`, `flow/finish.tcl`, `flow/backend.mk`) work through the clock tree and global route on the netlist of commit `59a3060` (0 overflow, -2.5 ps setup, +5.0 ps hold after repair), and detailed routing of that netlist finished with no router marker and a streamed GDS, at -29.6 ps setup (SS) and -6.6 ps hold (FF) by the flow's own extraction. A scripted ECO stage (`flow/eco.tcl`) on that routed database was running when these figures were taken. They start from their own copy of the placed database in `build/flow-back/` and are not yet chained to `make place`.
+* The clock tree, routing and GDS stages (`flow/cts.tcl`, `flow/route.tcl`, `flow/finish.tcl`, `flow/backend.mk`) work through the clock tree and global route on the netlist of commit `59a3060` (0 overflow, -2.5 ps setup, +5.0 ps hold after repair), and detailed routing of that netlist finished with no router marker and a streamed GDS, at -29.6 ps setup (SS) and -6.6 ps hold (FF) by the flow's own extraction. A first scripted ECO stage on that routed database (`flow/eco.tcl`) has not completed: its detailed route diverged and was stopped. A picture of the routed GDS is [runs/routed_b5.png](runs/routed_b5.png). They start from their own copy of the placed database in `build/flow-back/` and are not yet chained to `make place`.
 * Gate-level simulation, equivalence, crossings on the final netlist, power, IR drop, DRC and LVS have not run. Coverage passes but is not yet in CI, which adds it at the netlist freeze.
+* `make clock-report` fails on 12 scan-port registers behind clock gates, where chains start or end on gated registers; they lie within the skew bound (worst -25.6 ps at SS) but the stitching must avoid them.
 * The RTL is not frozen, so the outline still follows the netlist.
 * Six to eight mutants survive the bench, within the bars; they are listed in [runs/verification.rst](runs/verification.rst) and need better tests.
 * Revision B, the change order, has not started.

@@ -105,3 +105,17 @@ set place(timing_driven) 0
 set place(routability_driven) 0
 set place(repair_timing) 1
 set place(setup_margin_ps) 0
+
+# Clock tree, routing and ECO
+# Repair after the tree may use SLVT cells, within the specification's 35% share. Global-route
+# parasitics read 27 ps better than extraction on the routed database of run B5, hence the setup margin.
+set back(allow_slvt) 1
+set back(tree_buffer) BUFx12f_ASAP7_75t_L
+set back(cts_setup_margin_ps) 10
+set back(grt_setup_margin_ps) 30
+set back(hold_margin_ps) 12
+set back(west_band_um) 20.0
+set back(west_band_adjustment) 0.6
+set back(layer_adjustment) 0.25
+set back(eco_setup_margin_ps) 5
+set back(eco_hold_margin_ps) 3

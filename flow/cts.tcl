@@ -1,23 +1,7 @@
 # Clock trees, timing repair at both corners and legal placement
 source flow/config.tcl
-set back_dir [expr {[info exists ::env(BACK_DIR)] ? $::env(BACK_DIR) : "build/flow-back"}]
-set stage_input $back_dir/3_place.odb
-
-# Slow and fast corners. open.tcl reads the slow Liberty, and this wrapper reads each file's fast twin
-# into the second corner. The SRAM has one view, which serves both.
-define_corners ss ff
-rename read_liberty read_liberty_one
-proc read_liberty {lib} {
-  read_liberty_one -corner ss $lib
-  read_liberty_one -corner ff [string map {_SS_ _FF_} $lib]
-}
-source flow/open.tcl
-rename read_liberty {}
-rename read_liberty_one read_liberty
-
-set reports $back_dir/reports
-file mkdir $reports
-set block [ord::get_db_block]
+set stage_input $flow_dir/3_place.odb
+source flow/corners.tcl
 
 # Clock wires on M5, which has 19 ohm/um against the platform's estimate of 51
 set_wire_rc -clock -layer M5
@@ -34,8 +18,7 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off clk"
 
-set tree_buffer BUFx12f_ASAP7_75t_L
-clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] \
+clock_tree_synthesis -root_buf $back(tree_buffer) -buf_list [list $back(tree_buffer)] \
   -sink_clustering_enable -repair_clock_nets
 
 # SRAM clock pins onto the nearest leaf of the register tree. A leaf is a tree buffer whose net drives
@@ -164,7 +147,7 @@ for {set round 1} {$round <= 3} {incr round} {
     lassign [$gate getLocation] x y
     insert_buffer -buffer_cell $delay_buffer -load_pins $clock_pin \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clock_gate_delay -net_name clock_gate_delay
+      -buffer_name clock_gate_delay -net_name clock_gate_delay_net
     incr inserted
   }
   puts [format "cts: round %d, free registers' mean %.1f ps, %d gates delayed" $round $free_mean $inserted]
@@ -174,17 +157,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 detailed_placement
-write_db $back_dir/4_1_tree.odb
-
-# Setup at the slow corner and hold at the fast one
-proc timing_summary {file label} {
-  foreach scene {ss ff} side {max min} check {setup hold} {
-    set corner [sta::find_scene $scene]
-    puts $file [format "%-6s %-5s %s  wns %.1f ps  tns %.1f ps" $label $check $scene \
-      [sta::time_sta_ui [sta::worst_slack_scene $corner $side]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner $side]]]
-  }
-}
+write_db $flow_dir/4_1_tree.odb
 
 estimate_parasitics -placement
 set summary [open $reports/4_cts_summary.rpt w]
@@ -193,12 +166,8 @@ report_clock_skew -digits 1 > $reports/4_cts_skew_before_repair.rpt
 
 # Setup and hold at both corners. An input register's hold is timed from the mean-arrival register's
 # early clock to its own late one, with no credit for their shared tree, so every one of them needs
-# about 50 ps of delay at the fast corner. Buffers alone took 12,000 cells and stopped at the
-# buffer limit (RSZ-0060), so the kit's delay cells are freed for hold.
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-set setup_margin_ps 0
-set hold_margin_ps 5
-repair_timing -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps -verbose
+# about 50 ps of delay at the fast corner.
+repair_timing -setup_margin $back(cts_setup_margin_ps) -hold_margin $back(hold_margin_ps) -verbose
 
 detailed_placement
 optimize_mirroring
@@ -208,24 +177,9 @@ global_connect
 # Reports
 estimate_parasitics -placement
 timing_summary $summary repair
-foreach scene {ss ff} side {max min} check {setup hold} {
-  report_checks -path_delay $side -scenes $scene -group_path_count 10 -sort_by_slack \
-    -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1 > $reports/4_cts_$check.rpt
-}
-
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} continue
-  incr cells
-  if {[string match *_SL [$master getName]]} {
-    incr slvt
-  }
-}
-puts $summary [format "cells %d  slvt %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+timing_reports 4_cts
+puts $summary [cell_summary]
 close $summary
 report_clock_skew -digits 1 > $reports/4_cts_skew.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.rpt
 
-write_db $back_dir/4_cts.odb
+write_db $flow_dir/4_cts.odb

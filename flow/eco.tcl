@@ -1,100 +1,126 @@
-# Timing ECO on the routed database: repair on extracted wires, then incremental global and detailed route
+# Timing ECO on the routed database: repair on extracted wires, legalize the changed cells only, and
+# route again the nets whose pins changed
 source flow/config.tcl
-set back_dir [expr {[info exists ::env(BACK_DIR)] ? $::env(BACK_DIR) : "build/flow-back"}]
-set stage_input $back_dir/5_route.odb
-
-# Slow and fast corners, each Liberty file's fast twin read into the second one
-define_corners ss ff
-rename read_liberty read_liberty_one
-proc read_liberty {lib} {
-  read_liberty_one -corner ss $lib
-  read_liberty_one -corner ff [string map {_SS_ _FF_} $lib]
-}
+set stage_input $flow_dir/5_route.odb
 set ::clock_tree_built 1
-source flow/open.tcl
-rename read_liberty {}
-rename read_liberty_one read_liberty
+source flow/corners.tcl
 
 # scan_en held as in functional mode, see cts.tcl
 set_case_analysis 0 [get_ports scan_en]
 
-set reports $back_dir/reports
-file mkdir $reports
-set block [ord::get_db_block]
-
-proc timing_summary {file label} {
-  foreach scene {ss ff} side {max min} check {setup hold} {
-    set corner [sta::find_scene $scene]
-    puts $file [format "%-6s %-5s %s  wns %.1f ps  tns %.1f ps" $label $check $scene \
-      [sta::time_sta_ui [sta::worst_slack_scene $corner $side]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner $side]]]
+# Extracted parasitics, one SPEF read into each corner
+proc extract {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::reports/$name.spef
+  foreach scene {ss ff} {
+    read_spef -corner $scene $::reports/$name.spef
   }
 }
 
-# Extracted parasitics, one SPEF read into each corner
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports/5_2_eco.spef
-foreach scene {ss ff} {
-  read_spef -corner $scene $reports/5_2_eco.spef
-}
+extract 5_2_eco_before
 set summary [open $reports/5_2_eco_summary.rpt w]
 timing_summary $summary routed
+timing_reports 5_2_eco_before
 
-# Cells and their connections before the repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+proc violations {} {
+  set count 0
+  foreach scene {ss ff} side {max min} {
+    if {[sta::worst_slack_scene [sta::find_scene $scene] $side] < 0.0} {
+      incr count
+    }
+  }
+  return $count
 }
 
-# Repair with the delay cells that cts.tcl frees for hold. Existing cells are locked around legal
-# placement so that only new and resized cells move.
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+if {![violations]} {
+  puts $summary "eco: no violation, database unchanged"
+  close $summary
+  write_db $flow_dir/5_2_eco.odb
+  exit
+}
+
+# Each cell's master, orientation and place before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrient] [$inst getLocation]]
+}
+
+# Buffer removal is left out: it takes nets apart under their routes, which stopped an earlier round
+# in the global router (a crash in getPinGridPositions).
+repair_timing -setup_margin $back(eco_setup_margin_ps) -hold_margin $back(eco_hold_margin_ps) \
+  -skip_buffer_removal -verbose
+
+# Only new and resized cells move. The global router listens from here, so the nets of every cell that
+# changed get new guides.
 global_route -start_incremental
-repair_timing -setup_margin 0 -hold_margin 0 -verbose
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -incremental
+check_placement -verbose
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# Old wires off every net of a new or resized cell, and of a cell that legal placement moved
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+  set now [list [[$inst getMaster] getName] [$inst getOrient] [$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
     lappend changed $inst
   }
 }
-set nets {}
+set dirty {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+      dict set dirty [$net getName] $net
     }
   }
 }
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# A net is dirty to the global router once its driver is connected again
+foreach net [dict values $dirty] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
   }
 }
-puts $summary "eco: [llength $changed] cells changed, [dict size $nets] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
-detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
+set ripped 0
+foreach net [dict values $dirty] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr ripped
+  }
+}
+puts $summary "eco: [llength $changed] cells new, resized or moved, $ripped nets routed again"
+
+detailed_route -output_drc $reports/5_2_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+set markers 0
+if {[file exists $reports/5_2_eco_drc.rpt]} {
+  set channel [open $reports/5_2_eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+puts $summary "router markers $markers"
+check_antennas -report_file $reports/5_2_eco_antennas.rpt
 global_connect
+
+extract 5_2_eco
+timing_summary $summary eco
+timing_reports 5_2_eco
+puts $summary [cell_summary]
 close $summary
 
-write_db $back_dir/5_2_eco.odb
+write_db $flow_dir/5_2_eco.odb

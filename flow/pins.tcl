@@ -75,16 +75,23 @@ for {set group 0} {$group < 3} {incr group} {
 
 # Each third has slot pairs; revision A uses the first slot of each pair. Revision B puts group 0
 # into the north third's second slots in the same order, so every group sees the same pattern.
+set revision [expr {[info exists ::pin_revision] ? $::pin_revision : "A"}]
 set group_size [llength [dict get $west_pins 0]]
 for {set group 0} {$group < 3} {incr group} {
-  set low [expr {[$core yMin] + $group * $third}]
+  set third_index $group
+  set second 0
+  if {$revision eq "B" && $group == 0} {
+    set third_index 2
+    set second 1
+  }
+  set low [expr {[$core yMin] + $third_index * $third}]
   set high [expr {$low + $third}]
   set slots [track_slots $pins(west_layers) $pins(west_step) $low $high]
-  puts [format "pins: west third %d has %d slots for %d pairs" $group [llength $slots] $group_size]
+  puts [format "pins: group %d in west third %d, %d slots for %d pairs" $group $third_index [llength $slots] $group_size]
   set pairs [spread_slots $slots [expr {2 * $group_size}]]
   set index 0
   foreach name [dict get $west_pins $group] {
-    lassign [lindex $pairs [expr {2 * $index}]] y layer
+    lassign [lindex $pairs [expr {2 * $index + $second}]] y layer
     place_horizontal $name $layer $west_x [expr {$y / double($dbu)}]
     incr index
   }

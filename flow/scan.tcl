@@ -61,6 +61,31 @@ proc scan_clock_root {inst} {
   return ""
 }
 
+# Whether a clock gate stands between a flop and its clock port
+proc scan_gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 # The instance that drives a net, skipping buffers; empty for a port or a constant
 proc scan_source {net} {
   while {$net ne "NULL"} {
@@ -165,12 +190,22 @@ proc scan_stitch {report} {
     set flops [dict get $domains $clock]
     dict unset domains $clock
     foreach order [scan_columns $flops $count] {
-      # A chain must not end on a synchronizer's first stage: the nearest other flop goes last
-      for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-        if {![scan_first_stage [lindex $order $index] $clock]} break
+      # The flops next to the scan ports are port registers, so no clock gate may stand ahead of
+      # either, and a chain must not end on a synchronizer's first stage: the nearest flop that
+      # qualifies goes first and last
+      for {set index 0} {$index < [llength $order]} {incr index} {
+        if {![scan_gated [lindex $order $index]]} break
       }
-      if {$index < 0} {
-        error "scan_stitch: chain $chain holds only synchronizer first stages"
+      if {$index == [llength $order]} {
+        error "scan_stitch: chain $chain holds only gated flops"
+      }
+      set order [concat [list [lindex $order $index]] [lreplace $order $index $index]]
+      for {set index [expr {[llength $order] - 1}]} {$index > 0} {incr index -1} {
+        set inst [lindex $order $index]
+        if {![scan_first_stage $inst $clock] && ![scan_gated $inst]} break
+      }
+      if {$index == 0} {
+        error "scan_stitch: chain $chain has no ungated flop to end on"
       }
       set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 

@@ -7,6 +7,10 @@ set stage_arrays {
   floorplan {floorplan scan pins macros pdn repair routing}
   global {place scan repair routing}
   place {place synth repair routing}
+  cts {back repair routing macros}
+  route {back repair routing}
+  eco {back repair routing}
+  final {back routing}
 }
 set stage [lindex $argv 0]
 if {![dict exists $stage_arrays $stage]} {

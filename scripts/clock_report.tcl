@@ -1,6 +1,6 @@
 # Clock insertion delay, skew and port register arrivals at the slow and fast corners
 source flow/config.tcl
-set back_dir [expr {[info exists ::env(BACK_DIR)] ? $::env(BACK_DIR) : "build/flow-back"}]
+set back_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set stage_input [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : "$back_dir/4_cts.odb"}]
 set reports $back_dir/reports
 file mkdir $reports

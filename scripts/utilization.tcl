@@ -3,9 +3,12 @@
 # OpenROAD passes no arguments to a script, so the shell line below hands them over in CHECK_ARGS. \
 exec env CHECK_ARGS="$*" openroad -exit -no_init -threads 1 "$0"
 
-# Target and tolerance by stage. The floorplan's starting utilization is held by check_floorplan.tcl.
+# Lowest and highest utilization by stage. Placement stays near the 46% that sized the core, and the
+# tree, hold buffers and repair may add up to 14 points by the final database. The floorplan's starting
+# utilization is held by check_floorplan.tcl.
 set bounds {
-  place {0.46 0.02}
+  place {0.44 0.48}
+  final {0.44 0.60}
 }
 
 set arguments [expr {[info exists ::env(CHECK_ARGS)] ? $::env(CHECK_ARGS) : ""}]
@@ -30,7 +33,7 @@ if {$database eq "" || ![file exists $database]} {
   puts "utilization: FAIL: no database '$database'"
   exit 1
 }
-lassign [dict get $bounds $stage] target tolerance
+lassign [dict get $bounds $stage] low high
 
 read_db $database
 set block [ord::get_db_block]
@@ -56,9 +59,9 @@ if {$core_area <= 0 || $cell_area <= 0} {
 }
 
 set utilization [expr {($cell_area + $sram_area) / $core_area}]
-puts [format "utilization: %.2f%% at %s (cells %.1f um2, SRAMs %.1f um2, core %.1f um2), bound %.0f%% +/- %.0f points" \
-  [expr {100 * $utilization}] $stage $cell_area $sram_area $core_area [expr {100 * $target}] [expr {100 * $tolerance}]]
-if {abs($utilization - $target) > $tolerance} {
+puts [format "utilization: %.2f%% at %s (cells %.1f um2, SRAMs %.1f um2, core %.1f um2), bounds %.0f%% to %.0f%%" \
+  [expr {100 * $utilization}] $stage $cell_area $sram_area $core_area [expr {100 * $low}] [expr {100 * $high}]]
+if {$utilization < $low || $utilization > $high} {
   puts "utilization: FAIL"
   exit 1
 }

@@ -165,6 +165,16 @@ Floorplan
 
 The die is a 1.5:1 rectangle, 1.5 times as tall as it is wide, so that west and east are the long edges. The core is derived from the die with margins in the same proportion, so that it is 1.5:1 too. It is sized at the netlist freeze for 46% starting utilization, counting standard cells after scan insertion and the twelve SRAMs over the core, because the block is wire-bound. The planned 48,000 cells of about 5,400 um2 and 12 SRAMs of 8.36 by 28 um (2,809 um2) give a core area of (5,400 + 2,809) / 0.46 = 17,846 um2, so a core near 109 by 164 um.
 
+The RTL is frozen as of commit ``d83d036``. Its netlist has 7,703.3 um2 of standard cells after scan insertion, which with the SRAMs gives 229 units of 0.54 by 0.81 um, so the outline is fixed as follows.
+
+==============================  ======================
+Core                            123.66 x 185.49 um
+Die                             127.98 x 191.97 um
+Starting utilization            45.83%
+==============================  ======================
+
+The core width stands in ``floorplan(core_width)`` of the flow's settings, so the outline no longer follows the netlist. Later RTL changes need a reason from a report, a review or a failing test.
+
 The west edge is cut into thirds. Group 0 (four request ports and its response channel, 4 x 130 + 136 = 656 pins) takes the south third, group 1 the middle third and group 2 the north third, each in port order. Revision B moves group 0 into the north third in the same bit order with every other pin unmoved. Revision A therefore fills only every other pin slot of the north third, and the north third needs 1,312 slots. A third of a 170 um edge holds about 1,180 M4 tracks and 885 M6 tracks. Pins at two-track spacing give about 1,030 slots on those two layers, so M2 takes the rest at two-track spacing. The west band holds the request port buffers at their pins and each satellite beside its third. Revision B's group 0 nets run about 110 um north along this band, so its vertical tracks on M5 and M7 are partly reserved in revision A by a global-route adjustment that the revision B change removes.
 
 The three backbones sit in a centre column: B0 level with the south third, B1 with the middle third and B2 with the north third. Links S0-B0 and S2-B2 are local, and the other four run about 55 um. Each backbone tile places its two link queues side by side. A queue's two SRAMs face each other across a channel that holds that queue's logic, the left one mirrored (MY) and the right one unmirrored, since every ``fakeregfile_64x64`` pin is on its left edge in M4. The horizontal channels between tiles carry the links and the response buses that fan back west. The root and the response distributor sit in the east band at mid-height beside the east pins. The register port, clock, resets and scan pins are on the south edge, with the register logic behind them.

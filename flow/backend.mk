@@ -45,7 +45,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.inputs | $(FLOW_LIBS)
 	@cat $(FLOW_DIR)/reports/5_route_summary.rpt
 
 # Timing ECO on extracted wires with incremental routing
-$(FLOW_DIR)/5_2_eco.inputs: $(FLOW_DIR)/5_route.odb flow/eco.tcl $(BACK_OPEN) FORCE
+$(FLOW_DIR)/5_2_eco.inputs: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/extract.tcl $(BACK_OPEN) FORCE
 	$(call back_inputs,eco)
 
 $(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_2_eco.inputs | $(FLOW_LIBS)
@@ -53,7 +53,7 @@ $(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_2_eco.inputs | $(FLOW_LIBS)
 	@cat $(FLOW_DIR)/reports/5_2_eco_summary.rpt
 
 # Fill, final views, extracted timing at both corners and the GDS stream
-$(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/5_2_eco.odb flow/finish.tcl $(BACK_OPEN) FORCE
+$(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/5_2_eco.odb flow/finish.tcl flow/extract.tcl $(BACK_OPEN) FORCE
 	$(call back_inputs,final)
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds &: $(FLOW_DIR)/6_final.inputs | $(FLOW_LIBS)

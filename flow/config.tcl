@@ -52,8 +52,8 @@ set floorplan(aspect) 1.5
 # Margins are whole multiples of both the site and the row, in x and y
 set floorplan(margin_x) 2.16
 set floorplan(margin_y) 3.24
-# Empty until the outline is frozen, then the core width in um
-set floorplan(core_width) {}
+# Empty until the outline is frozen, then the core width in um. Frozen with the RTL at 229 units.
+set floorplan(core_width) 123.66
 set floorplan(tap_cell) TAPCELL_ASAP7_75t_L
 set floorplan(tap_distance) 25
 

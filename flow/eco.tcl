@@ -8,17 +8,8 @@ source flow/corners.tcl
 # scan_en held as in functional mode, see cts.tcl
 set_case_analysis 0 [get_ports scan_en]
 
-# Extracted parasitics, one SPEF read into each corner
-proc extract {name} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::reports/$name.spef
-  foreach scene {ss ff} {
-    read_spef -corner $scene $::reports/$name.spef
-  }
-}
-
-define_process_corner -ext_model_index 0 X
-extract 5_2_eco_before
+source flow/extract.tcl
+extract $reports/5_2_eco_before.spef
 set summary [open $reports/5_2_eco_summary.rpt w]
 timing_summary $summary routed
 timing_reports 5_2_eco_before
@@ -117,7 +108,7 @@ puts $summary "router markers $markers"
 check_antennas -report_file $reports/5_2_eco_antennas.rpt
 global_connect
 
-extract 5_2_eco
+extract $reports/5_2_eco.spef
 timing_summary $summary eco
 timing_reports 5_2_eco
 puts $summary [cell_summary]

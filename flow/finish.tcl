@@ -18,13 +18,9 @@ write_db $flow_dir/6_final.odb
 write_def $flow_dir/6_final.def
 write_verilog $flow_dir/6_final.v
 
-# Timing on extracted wires, one SPEF read into each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/6_final.spef
-foreach scene {ss ff} {
-  read_spef -corner $scene $flow_dir/6_final.spef
-}
+# Timing on extracted wires
+source flow/extract.tcl
+extract $flow_dir/6_final.spef
 
 set summary [open $reports/6_final_summary.rpt w]
 timing_summary $summary final

@@ -90,12 +90,45 @@ Skew here is the spread of the registers' midpoint arrivals. The setup misses be
 the clock gates' enables, since a gate is clocked about 150 ps before the registers that drive
 its enable. Sizing and 30 buffers cleared them.
 
-Open
-----
+Run 11: the chained flow on the frozen RTL
+------------------------------------------
 
-``make clock-report`` still fails on 12 port registers behind clock gates. They are not
-functional ports but the ends of scan chains 6 to 12, where the chains start or end on flow
+From run 11 on, the back end reads the placed database of ``make place`` and repairs with SLVT
+cells allowed, a setup margin of 10 ps and a hold margin of 12 ps (5 ps before). The chains now
+start and end on ungated flops (see below). The tree and the delay buffers ahead of the gates (53
+and then 11) came out as before. Setup repair needed 27 buffers and 135 resized cells, 106 of them
+changed to SLVT, and hold repair 5,741 cells, nearly all delay cells.
+
+==================================  ==============
+Figure                              Run 11
+==================================  ==============
+clk mean arrival SS / FF (ps)       328.4 / 193.4
+clk skew SS / FF (ps)               68.4 / 49.7
+gated registers from the mean (ps)  -5.0 / -4.0
+worst port register SS / FF (ps)    +32.1 / +21.1
+cfg_clk mean SS, skew SS (ps)       257.8, 27.7
+setup SS before repair (ps)         -200.3
+hold FF before repair (ps)          -49.4
+hold cells                          5,741
+setup / hold after repair (ps)      +12.0 / +6.8
+standard cells                      60,495 (321 SLVT)
+==================================  ==============
+
+The setup misses before repair were again the clock gates' enables and the satellites' record
+registers (``g_flow[13].u_state_gate.u_icg/ENA``, ``record_entry``). The SRAM clocks sit 16.8 to
+42.3 ps after the registers' mean at SS, on leaves at most 10.0 um from their buffers.
+
+Scan chain ends
+---------------
+
+Up to run 10 ``make clock-report`` failed on 12 port registers behind clock gates. They were not
+functional ports but the ends of scan chains 6 to 12, where the chains started or ended on flow
 table, record or mark registers (for example ``scan_in[12]`` into
-``g_backbone[0].u_backbone.g_link[0].u_queue.last_mark[18]``). The stitching picks chain ends by
-location only. With the gate delays they are within the bound (worst -25.6 ps at SS), but they
-are still gated.
+``g_backbone[0].u_backbone.g_link[0].u_queue.last_mark[18]``), because the stitching picked chain
+ends by location only. ``flow/scan.tcl`` now moves the nearest ungated flop to the start of each
+chain and the nearest ungated flop that is not a synchronizer's first stage to its end. On run
+11's tree the report finds none of the 4,306 port registers behind a gate, and every one within
+the bound::
+
+    port registers 4306, behind a clock gate 0
+    clock: every port register within the bound

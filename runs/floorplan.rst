@@ -3,8 +3,8 @@ Floorplan derivation
 
 The outline is sized from the synthesized netlist by ``flow/floorplan.tcl``. It swaps every
 plain flop for its scan twin first, so the cell area that sets the outline is the area after
-scan insertion. The figures below are from the run on the RTL with ``FLOWS`` = 16
-(``build/flow/2_floorplan.sizes``).
+scan insertion. The figures below are from run 11, on the frozen RTL (commit ``d83d036``, ``FLOWS``
+= 16, ``build/flow/2_floorplan.sizes``).
 
 Core and die
 ------------
@@ -16,22 +16,23 @@ proportion, so the die stays at exactly 1.5:1 whatever ``n`` is.
 
 ``n`` is the integer nearest ``sqrt(A / 0.46 / 0.4374)``, where ``A`` is the standard-cell area
 after scan insertion plus the twelve SRAMs and 0.4374 um2 is the area of one 0.54 by 0.81 um
-unit. For example, ``A`` = 10,493 um2 gives ``sqrt(52,151)`` = 228.4, so ``n`` = 228.
+unit. For the frozen netlist ``A`` = 10,512.3 um2 gives ``sqrt(52,247)`` = 228.6, so ``n`` = 229.
 
 ==============================  ===================
-Standard cells after scan       7,684.0 um2
+Standard cells after scan       7,703.3 um2
 SRAMs (12 x 8.36 x 28 um)       2,809.0 um2
-Core area at 46%                22,811 um2 wanted
-``n``                           228
-Core                            123.12 x 184.68 um
-Die                             127.44 x 191.16 um
-Starting utilization            46.15%
+Core area at 46%                22,853 um2 wanted
+``n``                           229
+Core                            123.66 x 185.49 um
+Die                             127.98 x 191.97 um
+Starting utilization            45.83%
 ==============================  ===================
 
 The plan expected a core near 109 by 163 um from about 5,400 um2 of cells. The netlist has more
-cell area than that (see ``synthesis.rst``), so the outline grew with it. Until RTL freeze the
-outline follows the netlist. At freeze the core width goes into ``floorplan(core_width)`` in
-``flow/config.tcl`` and the outline no longer moves.
+cell area than that (see ``synthesis.rst``), so the outline grew with it. At RTL freeze the core
+width went into ``floorplan(core_width)`` in ``flow/config.tcl``, and the outline no longer moves.
+With it set, the floorplan stage wrote a database identical byte for byte to the one that the
+utilization rule had given.
 
 Taps, endcaps and repair buffers are left out of the starting figure. Repair after placement
 brought the cells to 7,906 um2 (47.1% with the SRAMs).

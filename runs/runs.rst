@@ -29,12 +29,22 @@ B3    delay cells freed for hold              clock tree       +1.4        0    
 B4    global route, repair at SS and FF       global route     -2.5        -9.7        +5.0    0                60,034 cells
 B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7       -6.6              0      59,254 cells
       and stream
+11    frozen RTL, chains end on ungated       placed           -5.4        -72.7                                7,918 um2
+      flops, back end chained to placement                     flow -8.6   flow -235
+11    clock tree, SLVT allowed, hold margin   clock tree       +12.0       0           +6.8                     60,495 cells
+      12 ps
+11    global route, setup margin 30 ps        global route     +29.9       0           +9.7    0                61,377 cells
 ====  ======================================  ===============  ==========  ==========  ======  ========  =====  ===============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and
 after it from run 6 on. Runs 4 to 9 used ``FLOWS`` = 16. Run 7 left 78 reset pins at 840 ps of
 slew, which runs 8 and 9 dealt with. Run 10 is the current one, on the RTL of the commit that
 adds the satellite's re-claim rule.
+
+Run 11 is the first run of the whole chain from the sources, on the RTL frozen at commit
+``d83d036``. Its floorplan, placement and timing at placement equal run 10's, since only the chain
+ends moved. Its clock tree and routing rows are timed with propagated clocks, setup at SS and hold
+at FF, on placement and then global-route parasitics.
 
 Runs B1 to B5 are the back end, on its own copy of run 9's placed database in ``build/flow-back/``,
 so they precede the satellite change of run 10. Their hold column is at the fast corner, and B5's
@@ -44,5 +54,6 @@ column).
 
 Records: ``synthesis.rst`` (runs 1 and 2, cell counts), ``floorplan.rst`` (the outline, pins and
 SRAM tiles), ``placement.rst`` (runs 3 to 10 and the failing paths), ``checks.rst`` (the flow's
-own checks on bad inputs), ``clock_tree.rst`` (runs B1 to B3), ``protocol_models.rst`` (the
+own checks on bad inputs), ``clock_tree.rst`` (runs B1 to B3 and 11), ``routing.rst`` (runs B4, B5 and 11),
+``pin_trial.rst`` (the revision B pin trial), ``protocol_models.rst`` (the
 Murphi models) and ``verification.rst`` (bench, coverage and mutants).

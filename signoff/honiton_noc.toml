@@ -47,3 +47,14 @@ reason = "the move and read requests (move_active is the move request flop), the
 scheme = "qualified"
 from = ["u_regs.committed", "u_regs.read_address", "u_regs.u_cdc.status_holding"]
 reason = "the committed set and the read address are held while a request is out, and the fabric loads them on the synchronized request; the status word is held until the request falls and is taken on the synchronized acknowledge"
+
+# Register port bits above the register map
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[31]"]
+reason = "no register has a field above bit 23 except ID, whose bits 31 to 24 are the constant 0x48, so these read 0 as the register map gives"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no writable register has a field above bit 23, so writes ignore these bits as the register map gives"

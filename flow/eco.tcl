@@ -9,8 +9,10 @@ source flow/corners.tcl
 set_case_analysis 0 [get_ports scan_en]
 
 source flow/extract.tcl
+set renamed [rename_clashing_nets]
 extract $reports/5_2_eco_before.spef
 set summary [open $reports/5_2_eco_summary.rpt w]
+puts $summary "eco: $renamed nets renamed"
 timing_summary $summary routed
 timing_reports 5_2_eco_before
 
@@ -108,6 +110,7 @@ puts $summary "router markers $markers"
 check_antennas -report_file $reports/5_2_eco_antennas.rpt
 global_connect
 
+rename_clashing_nets
 extract $reports/5_2_eco.spef
 timing_summary $summary eco
 timing_reports 5_2_eco

@@ -15,3 +15,17 @@ proc extract {spef} {
     read_spef -corner $scene $spef
   }
 }
+
+# A net named like an instance gets a suffix. The SPEF reader takes a node such as name:28 of such a
+# net for a pin of the instance, and the net is then left without parasitics (STA-1652).
+proc rename_clashing_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_net"
+      incr renamed
+    }
+  }
+  return $renamed
+}

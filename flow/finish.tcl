@@ -13,13 +13,15 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
 global_connect
 
+source flow/extract.tcl
+puts "finish: [rename_clashing_nets] nets renamed"
+
 # Final views, written before extraction, which drops the router's patches
 write_db $flow_dir/6_final.odb
 write_def $flow_dir/6_final.def
 write_verilog $flow_dir/6_final.v
 
 # Timing on extracted wires
-source flow/extract.tcl
 extract $flow_dir/6_final.spef
 
 set summary [open $reports/6_final_summary.rpt w]

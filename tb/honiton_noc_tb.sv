@@ -127,6 +127,9 @@ module honiton_noc_tb;
   int gen_urgent [PORTS];
   bit gen_pairs [PORTS];
 
+  // Flow field of data flits, random when negative
+  int data_flow [PORTS];
+
   // Scripted packets go ahead of generated ones (associative, since Verilator 5.046 mishandles
   // pop_front() on an array of queues)
   localparam longint SLOT = 64'h1_0000_0000;
@@ -205,6 +208,7 @@ module honiton_noc_tb;
       pair_flow[p] = 0;
       flow_cursor[p] = 7;
       heads_accepted[p] = 0;
+      data_flow[p] = -1;
       req_valid[p] = 0;
       req_flit[p] = '0;
       for (int index = 0; index < 9; index++) packet_flit[p][index] = '0;
@@ -298,6 +302,7 @@ module honiton_noc_tb;
       logic [127:0] data = {port_random(p), port_random(p)};
       data[7:0] = 8'(index);
       data[15:8] = 8'(p);
+      if (data_flow[p] >= 0) data[FLOW_LSB +: 3] = 3'(data_flow[p]);
       packet_flit[p][index] = data;
     end
     packet_index[p] = 0;
@@ -798,6 +803,7 @@ module honiton_noc_tb;
   localparam logic [7:0] ON_HIGHER = FLOW_ACTIVE | FLOW_HIGHER_TOKEN | FLOW_CLASS_1;
   localparam logic [7:0] ON_HIGHER_URGENT = FLOW_ACTIVE | FLOW_URGENT | FLOW_HIGHER_TOKEN;
   localparam logic [7:0] ON_LOWER = FLOW_ACTIVE | FLOW_LOWER_TOKEN | FLOW_LOWER_LINK | FLOW_CLASS_1;
+  localparam logic [7:0] ON_LOWER_URGENT = FLOW_ACTIVE | FLOW_URGENT | FLOW_LOWER_TOKEN | FLOW_LOWER_LINK;
   localparam logic [7:0] IDLE_HIGHER = FLOW_CLASS_2;
   localparam logic [7:0] IDLE_LOWER = FLOW_CLASS_2 | FLOW_LOWER_LINK;
   localparam logic [7:0] WAITING_HIGHER = FLOW_ACTIVE | FLOW_CLASS_2;
@@ -1240,7 +1246,7 @@ module honiton_noc_tb;
     logic [31:0] b_value;
     logic [31:0] d_value;
     logic [31:0] tokens_b0;
-    watchdog_cycles = 80000;
+    watchdog_cycles = 110000;
     start_up();
     set_token_registers(512, 4, 32'h01_0101);
     token_flow(a_port, 1, 0);
@@ -1295,9 +1301,107 @@ module honiton_noc_tb;
       wait_settled();
       for (int b = 0; b < BACKBONES; b++) expect_tokens(b, 1, 0, 0, "every token free between phases");
     end
+    denied_flow_promotion();
+    starved_lower_claim();
     drain("reclaim");
     expect_all_idle("after the exchanges");
     pass();
+  endtask
+
+  // An S0 flow that both its backbones denied takes B0's token when the S0 holder stops, ahead
+  // of an S1 flow waiting on B2. The holder stops one to three windows after the denial, so that
+  // the release meets the waiting flows' claims at different points.
+  task automatic denied_flow_promotion();
+    int a_port = 0;
+    int b_port = 1;
+    int c_port = 2;
+    int d_port = 4;
+    for (int round = 0; round < 3; round++) begin
+      note($sformatf("round %0d: S0 flow b, denied on B0 and B1, waits as S0 flow a stops", round));
+      wait_change_point();
+      token_flow(a_port, 1, 0);
+      token_flow(c_port, 1, 0);
+      wait_settled();
+      expect_flow(a_port, 0, ON_HIGHER, "S0 flow a on B0");
+      expect_flow(c_port, 0, ON_LOWER, "S0 flow c on B1");
+
+      wait_change_point();
+      token_flow(b_port, 1, 0);
+      token_flow(d_port, 1, 0);
+      wait_settled();
+      expect_flow(b_port, 0, WAITING_HIGHER, "S0 flow b with B0 and B1 held by S0");
+      expect_flow(d_port, 0, ON_LOWER, "S1 flow d on B2");
+      repeat (round) begin
+        wait_change_point();
+        wait_settled();
+      end
+
+      wait_change_point();
+      token_flow(a_port, 0, 0);
+      wait_settled();
+      expect_flow(b_port, 0, ON_HIGHER, "waiting S0 flow b once S0 flow a released B0");
+      expect_flow(d_port, 0, ON_LOWER, "S1 flow d once S0 flow a released B0");
+      expect_tokens(0, 0, 1, 0, "B0 held by S0 flow b");
+      expect_tokens(1, 0, 1, 0, "B1 held by S0 flow c");
+      expect_tokens(2, 0, 1, 0, "B2 held by S1 flow d");
+
+      wait_change_point();
+      for (int p = 0; p < PORTS; p++) gen_on[p] = 0;
+      wait_settled();
+      for (int b = 0; b < BACKBONES; b++) expect_tokens(b, 1, 0, 0, "every token free between rounds");
+    end
+  endtask
+
+  // Fifteen S1 flows hold B2's tokens and the sixteenth waits. When one holder stops, the
+  // waiting flow must get its token, while the other holders make no claim.
+  task automatic starved_lower_claim();
+    note("every S1 flow active, B2 with one token fewer");
+    set_token_registers(512, 2, 32'h0F_0101);
+    token_flow(0, 1, 0);
+    find_window_end(0, 0, "S0 flow on B0");
+    wait_change_point();
+    for (int p = 4; p < 8; p++) begin
+      token_flow(p, 1, 0);
+      gen_flows[p] = 8'h0F;
+      gen_flow_round_robin[p] = 1;
+      gen_interval[p] = 20;
+    end
+    wait_settled();
+    expect_flow(7, 2, ON_LOWER, "S1 flow 14 of 16");
+    expect_flow(7, 3, WAITING_HIGHER, "S1 flow 15 of 16");
+    expect_tokens(2, 0, 15, 0, "B2 held by fifteen S1 flows");
+
+    // A flow's heads in the window's first 100 cycles can keep it active for one more window
+    note("S1 flow 14 stops");
+    wait_change_point();
+    gen_flows[7] = 8'h0B;
+    wait_settled(2);
+    expect_flow(7, 2, IDLE_LOWER, "S1 flow 14 stopped");
+    expect_flow(7, 3, ON_LOWER, "S1 flow 15 on the token that flow 14 released");
+    expect_tokens(2, 0, 15, 0, "B2 held by fifteen S1 flows");
+
+    // The same with flow 14 among the holders and flow 13 stopping
+    note("S1 flow 15 stops, flow 14 returns, then flow 15 returns");
+    wait_change_point();
+    gen_flows[7] = 8'h03;
+    wait_settled(2);
+    expect_tokens(2, 1, 14, 0, "B2 with S1 flows 14 and 15 stopped");
+    wait_change_point();
+    gen_flows[7] = 8'h07;
+    wait_settled();
+    expect_flow(7, 2, ON_LOWER, "S1 flow 14 back on B2");
+    wait_change_point();
+    gen_flows[7] = 8'h0F;
+    wait_settled();
+    expect_flow(7, 3, WAITING_LOWER, "S1 flow 15 with B2 full");
+    note("S1 flow 13 stops");
+    wait_change_point();
+    gen_flows[7] = 8'h0D;
+    wait_settled(2);
+    expect_flow(7, 3, ON_LOWER, "S1 flow 15 on the token that flow 13 released");
+    expect_tokens(2, 0, 15, 0, "B2 held by fifteen S1 flows");
+    wait_change_point();
+    for (int p = 0; p < PORTS; p++) gen_on[p] = 0;
   endtask
 
   // A flow sending same-address writes and reads, 2 heads every 20 cycles
@@ -1498,31 +1602,28 @@ module honiton_noc_tb;
     mover_flow = phase / 2;
     mover_urgent = phase % 2 == 1;
     movers_on = 1;
+    for (int p = 0; p < PORTS; p++) data_flow[p] = data_target(phase);
     note($sformatf("flow %0d of every port moves to class %0d", mover_flow, mover_urgent ? 0 : 1));
   endtask
 
-  task automatic test_drain();
-    watchdog_cycles = 40000;
-    start_up();
-    for (int q = 0; q < 6; q++) write_register(REG_PARTITION_Q0 + 8'(q), 32'h1C_1C08);
-    set_token_registers(1536, 6, 32'h10_1010);
-
-    // Every port moves one flow at a time, sending a short same-address write and read every
-    // 100 cycles unless the last pair is still waiting. The load stays light, so each packet
-    // enters its backbone queue as soon as it is accepted.
-    fork
-      forever begin
-        if (movers_on) begin
-          for (int p = 0; p < PORTS; p++) begin
-            logic [39:0] addr = 40'(cycle * 64 + p * 8);
-            if (script_size(p) > 0) continue;
-            script_push(p, make_packet(1, port_range(p, 0, 1), mover_flow, mover_urgent, addr));
-            script_push(p, make_packet(0, port_range(p, 0, 3), mover_flow, mover_urgent, addr));
-          end
-        end
-        wait_cycles(100);
-      end
-    join_none
+  // Every flow of every port moves in turn, each twice: from class 2 to class 1 as it activates
+  // and then to class 0 as its heads turn urgent. The pass on the lower backbones gives B0 no
+  // token and B1 only as many as S0 has movers, so every mover settles below.
+  task automatic drain_pass(bit lower);
+    int expected_free [3];
+    int expected_link0 [3];
+    int expected_link1 [3];
+    if (lower) begin
+      set_token_registers(1536, 6, 32'h10_0400);
+      expected_free = '{0, 0, 8};
+      expected_link0 = '{0, 4, 4};
+      expected_link1 = '{0, 0, 4};
+    end else begin
+      set_token_registers(1536, 6, 32'h10_1010);
+      expected_free = '{8, 12, 16};
+      expected_link0 = '{4, 0, 0};
+      expected_link1 = '{4, 4, 0};
+    end
 
     token_flow(0, 1, 0);
     gen_flows[0] = 8'h02;
@@ -1531,17 +1632,18 @@ module honiton_noc_tb;
 
     // The controller stalls from 150 cycles before each window's end, so every mover's last
     // packet is still queued in its old queue when its route changes. Classes 1 and 2 have 28
-    // entries, so no queue fills before the window ends. Each flow moves twice,
-    // from class 2 to class 1 as it activates and then to class 0 as its heads turn urgent.
-    // The movers of one flow stop as those of the next start, and the token limits leave room
-    // for both.
+    // entries, so no queue fills before the window ends. The movers of one flow stop as those
+    // of the next start, and the token limits leave room for both.
     wait_change_point();
     start_move(0);
     for (int phase = 0; phase < 2 * flows_per_port; phase++) begin
       int flow = phase / 2;
-      logic [7:0] moved = phase % 2 == 1 ? (ON_HIGHER_URGENT | FLOW_DRAINING) : (ON_HIGHER | FLOW_DRAINING);
+      logic [7:0] settled = lower ? (phase % 2 == 1 ? ON_LOWER_URGENT : ON_LOWER)
+                                  : (phase % 2 == 1 ? ON_HIGHER_URGENT : ON_HIGHER);
+      logic [7:0] moved = settled | FLOW_DRAINING;
       logic [31:0] value;
       longint window_after = change_point - 100 + window_cycles;
+      longint released;
       while (cycle < window_after - 150) @(posedge clk);
       ctrl_hold = 1;
       while (cycle < window_after + 40) @(posedge clk);
@@ -1562,14 +1664,116 @@ module honiton_noc_tb;
         end
       end
       ctrl_hold = 0;
-      wait_cycles(200);
+      released = cycle;
+
+      // Data flits that carry another flow's number count as no head of it. A flow activated
+      // by them would take a token, except an S0 flow in the lower pass, which finds B0 and B1
+      // full and is read instead.
+      for (int b = 0; b < BACKBONES; b++) begin
+        expect_tokens(b, expected_free[b], expected_link0[b], expected_link1[b], "tokens held by the movers alone");
+      end
+      for (int p = 0; lower && p < 4; p++) begin
+        int target = data_target(phase);
+        read_register(flow_register(p, target), value);
+        if ((value[7:0] & (FLOW_ACTIVE | FLOW_HIGHER_TOKEN | FLOW_LOWER_TOKEN)) != 0) begin
+          fail($sformatf("flow that sent no head but whose number its port's data flits carried: FLOW of port %0d flow %0d reads %s",
+                         p, target, describe_flow(value[7:0])));
+        end
+      end
+
+      while (cycle < released + 200) @(posedge clk);
       for (int p = phase % 3; p < PORTS; p += 3) begin
-        expect_flow(p, flow, moved & ~FLOW_DRAINING, "moved flow after its old queue drained");
+        expect_flow(p, flow, settled, "moved flow after its old queue drained");
       end
       while (cycle <= change_point) @(posedge clk);
     end
-    drain("drain");
-    expect_all_idle("after the moves");
+    drain(lower ? "drain, lower backbones" : "drain, higher backbones");
+    expect_all_idle(lower ? "after the moves below" : "after the moves");
+  endtask
+
+  // Sends one single-flit read from every flow of every satellite in turn, one satellite flow
+  // every 12 cycles, so that each has retired before the next leaves its satellite
+  task automatic read_round(int round);
+    for (int slot = 0; slot < 4 * flows_per_port; slot++) begin
+      for (int s = 0; s < GROUPS; s++) begin
+        int p = 4 * s + slot / flows_per_port;
+        script_push(p, make_packet(0, 0, slot % flows_per_port, 0, 40'(64 * (round * 64 + slot * 4 + s))));
+      end
+      wait_cycles(12);
+    end
+  endtask
+
+  task automatic expect_delivered(string what);
+    for (int waited = 0; !traffic_idle(); waited++) begin
+      @(posedge clk);
+      if (waited > 400) fail($sformatf("%s: reads not delivered within 400 cycles:%s", what, model.describe_outstanding()));
+    end
+  endtask
+
+  // Route changes of every flow whose last packet has already retired. The packet numbers start
+  // afresh at the fabric reset, and the second turn sends one extra read first, so that the
+  // number of a flow's last packet differs in parity between the two activations.
+  task automatic isolated_moves();
+    longint window_after;
+    set_token_registers(640, 2, 32'h1F_1F1F);
+    token_flow(0, 1, 0);
+    find_window_end(0, 0, "activation before the isolated moves");
+    default_generator(0);
+    wait_change_point();
+    wait_settled();
+    for (int turn = 0; turn < 2; turn++) begin
+      note($sformatf("isolated moves, turn %0d: every flow activates after its last read has retired", turn));
+      wait_change_point();
+      if (turn == 1) begin
+        for (int s = 0; s < GROUPS; s++) script_push(4 * s, make_packet(0, 0, 0, 0, 40'h7F_0000));
+        wait_cycles(12);
+      end
+      read_round(0);
+      read_round(1);
+
+      // Activation, then deactivation, each followed by one read from every flow
+      for (int change = 0; change < 2; change++) begin
+        window_after = change_point - 100 + (change + 1) * window_cycles;
+        while (cycle < window_after + 60) @(posedge clk);
+        read_round(2 + change);
+        expect_delivered(change == 0 ? "flows that activated after their last packet retired"
+                                     : "flows that went inactive after their last packet retired");
+      end
+      change_point += window_cycles;
+    end
+    drain("isolated moves");
+  endtask
+
+  function automatic int data_target(int phase);
+    return (phase / 2 + 1 + phase % 2) % flows_per_port;
+  endfunction
+
+  task automatic test_drain();
+    watchdog_cycles = 110000;
+    start_up();
+    for (int q = 0; q < 6; q++) write_register(REG_PARTITION_Q0 + 8'(q), 32'h1C_1C08);
+
+    // Every port moves one flow at a time, sending a short same-address write and read every
+    // 100 cycles unless the last pair is still waiting. The load stays light, so each packet
+    // enters its backbone queue as soon as it is accepted.
+    fork
+      forever begin
+        if (movers_on) begin
+          for (int p = 0; p < PORTS; p++) begin
+            logic [39:0] addr = 40'(cycle * 64 + p * 8);
+            if (script_size(p) > 0) continue;
+            script_push(p, make_packet(1, port_range(p, 0, 1), mover_flow, mover_urgent, addr));
+            script_push(p, make_packet(0, port_range(p, 0, 3), mover_flow, mover_urgent, addr));
+          end
+        end
+        wait_cycles(100);
+      end
+    join_none
+
+    drain_pass(0);
+    drain_pass(1);
+    for (int p = 0; p < PORTS; p++) data_flow[p] = -1;
+    isolated_moves();
     pass();
   endtask
 

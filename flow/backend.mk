@@ -52,8 +52,12 @@ $(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_2_eco.inputs | $(FLOW_LIBS)
 	$(call back_run,flow/eco.tcl,5_2_eco)
 	@cat $(FLOW_DIR)/reports/5_2_eco_summary.rpt
 
-# Fill, final views, extracted timing at both corners and the GDS stream
-$(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/5_2_eco.odb flow/finish.tcl flow/extract.tcl $(BACK_OPEN) FORCE
+# Fill, final views, extracted timing at both corners and the GDS stream. The final database is
+# made from the detailed router's until the ECO stage routes its changes (runs/routing.rst); with
+# FINAL_INPUT=5_2_eco it is made from the ECO's.
+FINAL_INPUT ?= 5_route
+export FINAL_INPUT
+$(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/$(FINAL_INPUT).odb flow/finish.tcl flow/extract.tcl $(BACK_OPEN) FORCE
 	$(call back_inputs,final)
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds &: $(FLOW_DIR)/6_final.inputs | $(FLOW_LIBS)

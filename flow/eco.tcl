@@ -99,6 +99,18 @@ foreach net [dict values $dirty] {
 }
 puts $summary "eco: [llength $changed] cells new, resized or moved, $ripped nets routed again"
 
+# Guides only on the nets to be routed. The routed database keeps every net's guides from global
+# route, and the detailed router routes each net that has guides again on top of its old wires
+# (934,810 markers a third of the way through its first pass).
+set kept 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $dirty [$net getName]] && [llength [$net getGuides]]} {
+    $net clearGuides
+    incr kept
+  }
+}
+puts $summary "eco: guides cleared on $kept routed nets"
+
 detailed_route -output_drc $reports/5_2_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
 set markers 0
 if {[file exists $reports/5_2_eco_drc.rpt]} {

@@ -1,15 +1,15 @@
 # Fill, final database and views, timing on extracted parasitics at both corners, and the GDS stream
 source flow/config.tcl
-set stage_input $flow_dir/5_2_eco.odb
+set stage_input $flow_dir/[expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "5_route"}].odb
 set ::clock_tree_built 1
 source flow/corners.tcl
 
 # Functional mode as sign-off times it
 set_case_analysis 0 [get_ports scan_en]
 
-# Fill every gap in the rows. Decap cells are left out: put in after routing, they can break spacing
-# to the wires above them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill every gap in the rows, with the SLVT fillers next to SLVT cells, whose implant differs. Decap
+# cells are left out: put in after routing, they can break spacing to the wires above them.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 

@@ -74,3 +74,26 @@ The SRAM check in ``ci_checks.tcl`` first tested the manufacturing grid, which c
 here because the grid is one database unit. It now tests that every SRAM pin lies on an M4
 track. The reset synchronizer check first asked whether those flops had an SI pin, which they
 never have. It now fails on any flop other than the reset synchronizers' that is not a scan flop.
+
+Project checks on the final database
+------------------------------------
+
+``make signoff`` runs ``reset-xcheck``, ``scan-shift``, ``slvt-share``, ``utilization`` and
+``clock-report`` on ``6_final.odb``. The first four were seen to fail on a bad input when they
+were written. The later changes were seen to fail as follows.
+
+=============================================  =====================================================================
+Input                                          Output
+=============================================  =====================================================================
+run 10's clock tree, chains stitched by        a failure line for each of 12 port registers behind a clock
+location only, into ``clock_report.tcl``       gate, exit status 1
+run 11's final database judged with the        ``utilization: 51.18% at place ..., bounds 44% to 48%``
+placement bounds (``-stage place``)            ``utilization: FAIL``
+run 11's final database before the scan        ``scan_shift: FAIL: iverilog could not build the testbench``
+shift removed fill cells from its netlist      (``Unknown module type: FILLER_ASAP7_75t_L``)
+=============================================  =====================================================================
+
+On run 11's final database all five pass: every control output known after each reset, all 16
+chains shift with the expected polarity, 0.62% SLVT, 51.18% utilization against the final bounds
+of 44% to 60%, and every port register within 58.8 ps of the mean clock arrival, none behind a
+clock gate.

@@ -1,13 +1,14 @@
 Routing runs
 ============
 
-``flow/route.tcl`` routes in two steps, each with its own database. ``ROUTE_STEP=global`` runs
-pin access and global routing on M2 to M7, repairs slew and then setup and hold on global-route
+Routing runs in two stages, each with its own database. ``flow/global_route.tcl`` runs pin
+access and global routing on M2 to M7, repairs slew and then setup and hold on global-route
 parasitics, reroutes what legalization moved, and runs antenna repair (``5_1_grt.odb``).
-``ROUTE_STEP=detailed`` runs the detailed router on 8 threads (``5_route.odb``).
-``flow/eco.tcl`` repairs timing on extracted parasitics and routes again (``5_2_eco.odb``), and
-``flow/finish.tcl`` fills the rows, writes the final views and times them on extracted wires at
-SS and FF. Timing is in functional mode with ``scan_en`` held at 0.
+``flow/detailed_route.tcl`` runs the detailed router on 8 threads (``5_route.odb``).
+``flow/eco.tcl`` repairs timing on extracted parasitics and routes the changes (``5_2_eco.odb``),
+and ``flow/finish.tcl`` fills the rows, writes the final views and times them on extracted wires
+at SS and FF. Timing is in functional mode with ``scan_en`` held at 0. Runs B4 and B5 used one
+script, ``flow/route.tcl``, for both steps, on the back end's own copy of run 9's placement.
 
 Global route
 ------------
@@ -124,3 +125,76 @@ new and resized cells move in legal placement. It took four attempts:
 4. Every signal wire and guide destroyed before repair, and buffer removal skipped. Setup repair
    met 90 endpoints (+3.9 ps against the margin) with 19 resized and 4 new cells and one clone, and
    hold repair added 219 cells. The design is then routed again from fresh guides.
+
+Run 11
+------
+
+Run 11 is the chained flow on the frozen RTL. Global-route repair now keeps 30 ps of setup margin,
+since run B5 read 27 ps worse after extraction than at global route, and 12 ps of hold margin,
+with SLVT cells allowed.
+
+=================================  ================
+Global route                       Run 11
+=================================  ================
+slew repair                        31 nets, 59 buf.
+setup SS before repair (ps)        -37.0 / -4,264
+hold FF before repair (ps)         -11.5 / -17.4
+setup SS after repair (ps)         +29.9 / 0
+hold FF after repair (ps)          +9.7 / 0
+overflow                           0
+standard cells                     61,377 (386 SLVT)
+=================================  ================
+
+The detailed router converged to no marker in 2 h 0 min (14 h 52 min of CPU, 22.2 GB at its peak),
+with 476,268 um of wire and 687,613 vias:
+
+======  ===========
+Pass    Markers
+======  ===========
+0       21,664
+1       2,272
+2       1,504
+3       27
+4, 5    3
+6       0
+======  ===========
+
+``flow/extract.tcl`` now sets the via resistances of the platform's ``setRC.tcl`` on the cut layers
+before extraction, since the technology LEF gives none. On the routed database setup passed with
++16.9 ps at SS, and hold missed by 3.7 ps at FF on three write-data pins of one SRAM, the same
+three that the whole sign-off run reports:
+
+====================  ==================  =========
+Check                 WNS / TNS (ps)      Endpoints
+====================  ==================  =========
+setup SS              +16.9 / 0           0
+hold FF               -3.7 / -5.5         3
+====================  ==================  =========
+
+The slew limit of 320 ps is broken on 7 pins at SS, worst ``_80832_/A`` at 341 ps.
+
+ECO on run 11
+-------------
+
+``eco.tcl`` now follows the routed database more closely. It extracts, repairs with a 5 ps setup
+and a 3 ps hold margin without buffer removal, locks every unchanged cell around an incremental
+legal placement, marks the nets of every new, resized or moved cell dirty to the global router by
+connecting their drivers again, and destroys only those nets' wires before detailed routing. On
+run 11 the repair found no setup miss and added 8 hold delay cells, which moved 3.5 um in all.
+The global router then rerouted only their nets.
+
+The detailed router did not take the routed database as it stood. Both attempts were stopped a
+third of the way through the first pass:
+
+1. All nets kept their global-route guides, which ``5_route.odb`` still holds: 626,926 guides were
+   read and every net was routed again over its old wires (``Completing 30% with 934810
+   violations``, 25.9 GB at 6 min 39 s).
+2. Guides cleared on every net but the dirty ones: 99 guides were read and track assignment took
+   76 wires, but the first pass again reached ``Completing 30% with 934810 violations``, the same
+   count, at 15.5 GB.
+
+The identical count points at the router's view of the existing wires, not at the new ones, and
+was not traced further. Until the stage routes, ``make final`` makes the final database from the
+detailed router's (``FINAL_INPUT=5_route``), so the three hold misses and the seven slew pins stay
+open. The next attempt is the held-net method: route the changed nets in a scratch session in
+which every other net is special, and splice their wiring into the routed database.

@@ -43,7 +43,7 @@ if [ -z "$netlist" ]; then
   netlist=$out/honiton_noc_placed.v
   cat > "$out/write_netlist.tcl" <<EOF
 read_db $out/placed.odb
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $netlist
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $netlist
 EOF
   openroad -exit -no_init -threads 4 "$out/write_netlist.tcl" > "$out/openroad.log" 2>&1 \
     || { tail -5 "$out/openroad.log"; fail "openroad could not write the netlist"; }

@@ -34,6 +34,11 @@ B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7
 11    clock tree, SLVT allowed, hold margin   clock tree       +12.0       0           +6.8                     60,495 cells
       12 ps
 11    global route, setup margin 30 ps        global route     +29.9       0           +9.7    0                61,377 cells
+11    detailed route                          routed                                                     0      61,377 cells
+11    ECO: 8 hold cells, incremental route    stopped                                                           934,810 markers
+11    fill, extraction, stream                routed, GDS      +16.9       0           -3.7              0      61,377 cells
+11    whole sign-off run                      signed off:      met         0           -3.7              0      DRC, LVS pass
+                                              open (2 items)
 ====  ======================================  ===============  ==========  ==========  ======  ========  =====  ===============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and
@@ -44,7 +49,9 @@ adds the satellite's re-claim rule.
 Run 11 is the first run of the whole chain from the sources, on the RTL frozen at commit
 ``d83d036``. Its floorplan, placement and timing at placement equal run 10's, since only the chain
 ends moved. Its clock tree and routing rows are timed with propagated clocks, setup at SS and hold
-at FF, on placement and then global-route parasitics.
+at FF, on placement and then global-route parasitics, and its final row on extracted wires. The
+final database is made from the detailed router's, since the ECO's detailed route was stopped.
+``signoff.rst`` is the record of the sign-off run.
 
 Runs B1 to B5 are the back end, on its own copy of run 9's placed database in ``build/flow-back/``,
 so they precede the satellite change of run 10. Their hold column is at the fast corner, and B5's

@@ -1,5 +1,8 @@
 include = "signoff/honiton_noc.limits.toml"
 design = "design.json"
+# The timing audit of each mode walks the 2,352 ports one at a time on extracted wires, and in shift
+# mode ran past its 60-minute limit (patience 3) on run 11
+patience = 6
 
 [files]
 synth = "build/flow/1_synth.v"

@@ -1,0 +1,72 @@
+Sign-off run on run 11
+======================
+
+The first whole ``signoff run signoff/honiton_noc.toml --record`` ran on run 11's final database
+(``build/flow/6_final.odb`` and ``6_final.gds``, finished from the detailed router's database) and
+the synthesized netlist of the frozen RTL, with 8 cores. Its figures are in ``signoff.csv``. It took
+78 minutes, most of it in the timing audit of the two modes, and ended SIGNOFF FAIL.
+
+Two checks missed on the layout, and four could not be judged. All six now stand in
+``signoff/pending``:
+
+==============  ========================================================================
+Check           Result
+==============  ========================================================================
+slack           setup met in both modes at SS; hold at FF misses by 3.7 ps on 3 of
+                21,587 endpoints (func) and 3 of 32,094 (shift), all write data of
+                ``g_backbone[1]``'s link 0 low SRAM, from ``bb_link_flit[313]`` and its
+                neighbours
+electrical      7 pins over the 320 ps slew limit at SS, worst ``_80832_/A`` at 341 ps
+clocks, sdc,    not judged: the timing audit of the shift mode had not finished after 60
+constrained,    minutes (patience 3). The functional mode's audit finished in about 58
+exceptions      minutes. It walks the 2,352 ports one at a time on extracted wires.
+                ``patience = 6`` is set for the next run. CI's early run passes ``sdc``,
+                ``constrained`` and ``exceptions`` on the placed database.
+==============  ========================================================================
+
+The other rows of the old pending list had nothing left under them (antenna, placement,
+structure, lvs, grid, equiv, crossings, parasitics, corners, rtl, macros, routing, power,
+gatesim, drc, ir and record), so the run failed on those rows alone and they were removed.
+``lock``, ``design``, ``bench``, ``coverage``, ``mutants``, ``size`` and ``goals`` passed outright.
+``frozen``, ``rebuilt``, ``levels`` and ``faults`` had nothing to judge. ``record`` wrote the run's
+14 figures to ``signoff.csv``, against which the next run is compared.
+
+Notes that the run printed, and what they leave out:
+
+* ``drc`` ran the deck on 52 of the die's 260 windows, which ``--seed`` draws afresh. 23,090 markers
+  lie in 16 rules that stock blocks break too and are not judged. The SRAMs are black boxes.
+* ``lvs`` traced the GDS's metal and vias to the cells' pins, since ASAP7 has no LVS deck, and took
+  the SRAMs as their LEF pins.
+* ``rtl`` proved all but 18 of 33,650 compare points; those 18 (bits of ``fabric_config``) rest on
+  20,000 random cycles.
+* ``equiv``, ``rtl`` and ``crossings`` compare and search with ``scan_en`` and ``test_mode`` at 0,
+  so the scan paths are left to the scan shift simulation.
+* ``power`` and ``ir`` rest on the SRAM's typical view and the 1.5 mW per SRAM of the
+  specification, and the activity comes from the ``workload`` run without cell delays. The worst
+  static drop is 1.92% on ``VDD``, fed over its 12 M7 pin shapes.
+* ``mutants`` caught 28 of 30 and 18 of 20 in control logic; the survivors are listed in
+  ``verification.rst``.
+* ``corners`` notes that one set of RC rules serves the slow and the fast corner.
+
+Main figures of the run:
+
+============================  ==============
+Figure                        Value
+============================  ==============
+setup slack, worst (SS)       +16.9 ps
+hold slack, worst (FF)        -3.7 ps
+power, ``workload`` run       92.0 mW
+static drop, worst            1.92% (VDD)
+wire length                   476,270 um
+standard-cell area            8,931.3 um2
+core area                     22,938 um2
+die area                      24,568 um2
+cells at synthesis            55,182
+============================  ==============
+
+The run's last line::
+
+    SIGNOFF FAIL honiton_noc (not signed off): 7 passed; failed: gatesim, equiv, rtl, structure,
+    crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics,
+    sdc, constrained, exceptions, record; open: slack, clocks, electrical; not applicable: frozen,
+    rebuilt, levels, faults

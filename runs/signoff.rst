@@ -70,3 +70,14 @@ The run's last line::
     crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics,
     sdc, constrained, exceptions, record; open: slack, clocks, electrical; not applicable: frozen,
     rebuilt, levels, faults
+
+Timing audit with more patience
+-------------------------------
+
+``signoff run --only clocks,sdc,constrained,exceptions`` with ``patience = 6`` then ran on the same
+database in 71 minutes. ``sdc``, ``constrained`` and ``exceptions`` pass (55,393 timed endpoints,
+19 exceptions, each with its reason), and their pending rows were removed. ``clocks`` misses on
+clock slew: 76 of 10,406 register clock pins see up to 98 ps at TT, where the bound is 60 ps, worst
+``g_backbone[1].u_backbone.holder[3]``. These are registers behind clock gates, whose gated nets the
+tree builder leaves unbuffered. The port registers' arrivals, which ``make clock-report`` judges,
+are within their bound.

@@ -25,7 +25,7 @@ The RTL is frozen as of commit `d83d036`. The layout figures come from run 11 ([
 | Outline, frozen | 1.5:1, west and east long | die 127.98 x 191.97 um, core 123.66 x 185.49 um | [runs/floorplan.rst](runs/floorplan.rst) |
 | Utilization | 46% at the start | 45.83% at floorplan, 51.18% routed | `make utilization` |
 | SLVT share | at most 35% of cells | 0.62% | `make slvt-share` |
-| Clock | arrival at port registers near the mean | `clk` mean 295 ps at SS, skew 77.5 ps; every port register within 58.8 ps of the mean (sign-off `clocks` not judged yet) | `make clock-report` |
+| Clock | arrival at port registers near the mean | `clk` mean 295 ps at SS, skew 77.5 ps; every port register within 58.8 ps of the mean; **clock slew up to 98 ps on 76 gated register pins** (bound 60 ps at TT) | `make clock-report`, sign-off `clocks` |
 | Scan | full scan, 16 chains, per domain | 15 chains of 656 or 657 on `clk`, one of 556 on `cfg_clk`; shift passes on the routed netlist | `make scan-shift` |
 | Static IR drop | at most 3% per rail | 1.92% worst, on `VDD` (estimate: typical SRAM view) | sign-off `ir` |
 | Power | (none) | 92.0 mW on the `workload` run (estimate: typical SRAM view) | sign-off `power` |
@@ -35,7 +35,7 @@ The RTL is frozen as of commit `d83d036`. The layout figures come from run 11 ([
 
 ## Status
 
-The block is **not signed off**. The whole sign-off run on run 11 ended SIGNOFF FAIL: most of its failures were pending rows with nothing left under them, which are now removed, and [signoff/pending](signoff/pending) lists the two misses and the four checks that could not be judged, each with its figure.
+The block is **not signed off**. The whole sign-off run on run 11 ended SIGNOFF FAIL: most of its failures were pending rows with nothing left under them, which are now removed, and [signoff/pending](signoff/pending) lists the three misses (hold, slew, clock slew), each with its figure.
 
 Closed: the specification, the review table, the Murphi models of the token protocol, the full RTL at `FLOWS` = 16 (frozen), the testbench with twelve runs and its reference model, mutants and coverage (both in CI), the constraints for both modes, and the flow from the sources to a routed database and GDS with its checks. In the whole sign-off run, setup in both modes at SS, routing, LVS, placement, macros, the supply grid, power, IR drop, DRC, equivalence, the RTL match, crossings, gate-level simulation, coverage and mutants pass. The revision B pin trial routed both pin maps without overflow ([runs/pin_trial.rst](runs/pin_trial.rst)).
 
@@ -44,7 +44,7 @@ Open:
 * Hold misses by 3.7 ps at FF on three write-data pins of one SRAM (`g_backbone[1]`, link 0, low SRAM), driven from `bb_link_flit`. The flow's ECO stage (`flow/eco.tcl`, `make eco`) finds and repairs them with 8 delay cells, but its detailed route works through the whole routed database and reports 934,810 markers a third of the way through its first pass, with or without the other nets' guides, so it was stopped both times and the final database is made from the detailed router's (`FINAL_INPUT=5_route`, see [runs/routing.rst](runs/routing.rst)).
 * Seven pins end up to 21 ps over the 320 ps slew limit at SS once the wires are extracted. The same ECO stage is where they would be repaired.
 * `make signoff` has not yet been run as one command from a clean checkout. Run 11 was built with the same make targets one stage at a time in one build folder, while the scripts changed from commit `754efc5` to `f3118fe`. The floorplan stage with the frozen core width was checked to write the same database.
-* The sign-off checks `clocks`, `sdc`, `constrained` and `exceptions` were not judged on run 11, because the shift mode's timing audit ran past its 60-minute limit. `patience = 6` is set for the next run. `make clock-report` passes on the same database, and CI's early run passes `sdc`, `constrained` and `exceptions` on the placed database.
+* Clock slew at the registers reaches 98 ps at TT on 76 of 10,406 clock pins, against the 60 ps bound of sign-off's `clocks` check. They are registers behind clock gates, whose gated nets get no buffers from the tree builder. The whole run could not judge this check because the shift mode's timing audit ran past its 60-minute limit; a second run of the timing checks with `patience = 6` did, and passed `sdc`, `constrained` and `exceptions` ([runs/signoff.rst](runs/signoff.rst)).
 * Two mutants survive the bench in the satellite (line 451 in S2 and line 436 in S2), with three that are out of reach (satellite line 285, regs line 202, backbone line 343); see [runs/verification.rst](runs/verification.rst).
 * Revision B, the change order, has not started beyond the pin trial.
 

@@ -53,14 +53,50 @@ Mutant                                     Before                               
 ``signoff run --only design,bench,mutants`` then caught 28 of 30 mutants (bar 85%) and 18 of 20 in
 control logic (bar 70%). These still survive, and are open:
 
-* ``noc_satellite`` line 451 in S2 (the draw took flow 5). The same starvation case should work in
-  S2, with B1 kept full by S0 and fifteen S2 flows holding B2, and is not written yet. S0 is not
-  tested either. For flow 15 the mutant seems unobservable at the ports: the highest-numbered flow's
-  repeated claims never win over a waiting flow, and only delay another flow's claim by a few cycles.
+* ``noc_satellite`` line 451 in S2 (the draw took flow 5), and in S0, which was not tested. See
+  the next section.
 * ``noc_satellite`` line 436 in S2, where S2 is link 1 on both its backbones and can never evict,
   so the mutant only adds a refused claim before each lower claim. It changes timing but no state
   that the ports or registers show.
 * ``noc_satellite`` line 285, ``noc_regs`` line 202 and ``noc_backbone`` line 343, for the reasons above.
+
+Starvation in S0 and S2
+-----------------------
+
+``reclaim`` now runs the starvation case of S1 in S0 and S2 as well. In S0, B0 gets no token, so
+fifteen S0 flows hold B1's tokens while the sixteenth waits. In S2, S0's flows fill B1 so that S2
+cannot reach its higher backbone, one S1 flow holds one of B2's sixteen tokens and fifteen S2 flows
+the rest. When the S1 flow stops, the waiting S2 flow must take its token. Every check is a
+``FLOW`` or ``TOKENS`` read against the token rules of the plan (section "Steering, tokens and
+order"). ``reclaim`` grew from 61.9 to 68.9 us of simulated time, and the unchanged RTL passes all
+twelve runs (``signoff run --only design,bench``).
+
+The line 451 mutant was switched on for one satellite and one flow at a time in a scratch copy of
+the RTL, and ``reclaim`` run for each. The bench was also built once against sign-off's own mutated
+netlist for S2 flow 5, where ``reclaim`` fails at cycle 54,875.
+
+=========  ==============  ==============  =========
+Satellite  Flows 0 to 13   Flow 14         Flow 15
+=========  ==============  ==============  =========
+S0         caught          caught          survives
+S1         caught          caught          survives
+S2         caught          caught          survives
+=========  ==============  ==============  =========
+
+Flow 15 is not strictly unobservable. Its extra lower claim loses every same-cycle choice, so with
+the usual windows it only takes idle cycles on the channel and lowers the satellite's copy of the
+free count for about four cycles. In S2 an extra claim in flight can take a token that an S1
+eviction frees ahead of a lower-numbered waiting flow, which the token rules allow either way. With
+activity windows of four cycles or fewer, a flow that drops and regains activity while its extra
+claim is in flight leaves the satellite believing it holds a token that the backbone has freed. A
+scratch stress run with such windows saw that mismatch for 4 to 5 cycles, and it always healed
+before a register read, so no bench check catches it yet.
+
+``signoff run --only lock,design,bench,mutants,coverage`` on the new bench then caught 30 of 30
+drawn mutants (the line 285 mutant was proved equivalent and replaced) and 18 of 20 in control
+logic. The two survivors are ``noc_regs`` line 202 and ``noc_backbone`` line 343, for the reasons
+given above. Lines stayed at 99.2% and branches at 98.2%. The bench took 1,095 s and the mutants
+1,472 s at two jobs, beside a routing run.
 
 A fabric status read takes about 51 ``clk`` cycles, so the check after each move in ``drain``
 reads only 4 of the 12 ports. Before these changes the survivor set differed between two runs on

@@ -1302,7 +1302,21 @@ module honiton_noc_tb;
       for (int b = 0; b < BACKBONES; b++) expect_tokens(b, 1, 0, 0, "every token free between phases");
     end
     denied_flow_promotion();
-    starved_lower_claim();
+
+    // S1 below B0, which one S0 flow fills
+    set_token_registers(512, 2, 32'h0F_0101);
+    token_flow(0, 1, 0);
+    find_window_end(0, 0, "S0 flow on B0");
+    starved_lower_claim(1);
+    drain("S1 flows on B2");
+
+    // B0 has no token, so S0's flows go to B1 and fill it, and S2's flows find their higher
+    // backbone full. An S1 flow takes one of B2's sixteen tokens first.
+    set_token_registers(384, 2, 32'h10_0F00);
+    token_flow(4, 1, 0);
+    find_window_end(4, 0, "S1 flow on B2");
+    starved_lower_claim(0);
+    starved_s2_claim();
     drain("reclaim");
     expect_all_idle("after the exchanges");
     pass();
@@ -1352,54 +1366,83 @@ module honiton_noc_tb;
     end
   endtask
 
-  // Fifteen S1 flows hold B2's tokens and the sixteenth waits. When one holder stops, the
-  // waiting flow must get its token, while the other holders make no claim.
-  task automatic starved_lower_claim();
-    note("every S1 flow active, B2 with one token fewer");
-    set_token_registers(512, 2, 32'h0F_0101);
-    token_flow(0, 1, 0);
-    find_window_end(0, 0, "S0 flow on B0");
+  // Fifteen flows of S0 or S1 hold the tokens of the satellite's lower backbone, where it is link
+  // 0, and the sixteenth waits. When one holder stops, the waiting flow must get its token, while
+  // the other holders make no claim. The higher backbone must show the satellite no token.
+  task automatic starved_lower_claim(int satellite);
+    int backbone = satellite + 1;
+    int last_port = 4 * satellite + 3;
+    string name = $sformatf("S%0d flow", satellite);
+    string lower = $sformatf("B%0d", backbone);
+
+    note($sformatf("every %s active, %s with one token fewer", name, lower));
     wait_change_point();
-    for (int p = 4; p < 8; p++) begin
+    for (int p = 4 * satellite; p <= last_port; p++) begin
       token_flow(p, 1, 0);
       gen_flows[p] = 8'h0F;
       gen_flow_round_robin[p] = 1;
       gen_interval[p] = 20;
     end
     wait_settled();
-    expect_flow(7, 2, ON_LOWER, "S1 flow 14 of 16");
-    expect_flow(7, 3, WAITING_HIGHER, "S1 flow 15 of 16");
-    expect_tokens(2, 0, 15, 0, "B2 held by fifteen S1 flows");
+    expect_flow(last_port, 2, ON_LOWER, {name, " 14 of 16"});
+    expect_flow(last_port, 3, WAITING_HIGHER, {name, " 15 of 16"});
+    expect_tokens(backbone, 0, 15, 0, {lower, " held by fifteen flows"});
 
     // A flow's heads in the window's first 100 cycles can keep it active for one more window
-    note("S1 flow 14 stops");
+    note({name, " 14 stops"});
     wait_change_point();
-    gen_flows[7] = 8'h0B;
+    gen_flows[last_port] = 8'h0B;
     wait_settled(2);
-    expect_flow(7, 2, IDLE_LOWER, "S1 flow 14 stopped");
-    expect_flow(7, 3, ON_LOWER, "S1 flow 15 on the token that flow 14 released");
-    expect_tokens(2, 0, 15, 0, "B2 held by fifteen S1 flows");
+    expect_flow(last_port, 2, IDLE_LOWER, {name, " 14 stopped"});
+    expect_flow(last_port, 3, ON_LOWER, {name, " 15 on the token that flow 14 released"});
+    expect_tokens(backbone, 0, 15, 0, {lower, " held by fifteen flows"});
 
     // The same with flow 14 among the holders and flow 13 stopping
-    note("S1 flow 15 stops, flow 14 returns, then flow 15 returns");
+    note({name, " 15 stops as flow 14 returns, then flow 15 returns"});
     wait_change_point();
-    gen_flows[7] = 8'h03;
+    gen_flows[last_port] = 8'h07;
     wait_settled(2);
-    expect_tokens(2, 1, 14, 0, "B2 with S1 flows 14 and 15 stopped");
+    expect_flow(last_port, 2, ON_LOWER, {name, " 14 back on ", lower});
+    expect_flow(last_port, 3, IDLE_LOWER, {name, " 15 stopped"});
+    expect_tokens(backbone, 0, 15, 0, {lower, " held by fifteen flows"});
     wait_change_point();
-    gen_flows[7] = 8'h07;
+    gen_flows[last_port] = 8'h0F;
     wait_settled();
-    expect_flow(7, 2, ON_LOWER, "S1 flow 14 back on B2");
+    expect_flow(last_port, 3, WAITING_LOWER, {name, " 15 with ", lower, " full"});
+    note({name, " 13 stops"});
     wait_change_point();
-    gen_flows[7] = 8'h0F;
-    wait_settled();
-    expect_flow(7, 3, WAITING_LOWER, "S1 flow 15 with B2 full");
-    note("S1 flow 13 stops");
-    wait_change_point();
-    gen_flows[7] = 8'h0D;
+    gen_flows[last_port] = 8'h0D;
     wait_settled(2);
-    expect_flow(7, 3, ON_LOWER, "S1 flow 15 on the token that flow 13 released");
-    expect_tokens(2, 0, 15, 0, "B2 held by fifteen S1 flows");
+    expect_flow(last_port, 3, ON_LOWER, {name, " 15 on the token that flow 13 released"});
+    expect_tokens(backbone, 0, 15, 0, {lower, " held by fifteen flows"});
+  endtask
+
+  // S0's flows fill B1, and fifteen S2 flows hold B2's tokens beside one S1 flow while the
+  // sixteenth waits. The token that frees is the S1 flow's, so every other S2 flow still holds
+  // one while the waiting flow claims it.
+  task automatic starved_s2_claim();
+    note("every S2 flow active, B1 full and one of B2's tokens held by S1");
+    wait_change_point();
+    for (int p = 8; p < 12; p++) begin
+      token_flow(p, 1, 0);
+      gen_flows[p] = 8'h0F;
+      gen_flow_round_robin[p] = 1;
+      gen_interval[p] = 20;
+    end
+    wait_settled();
+    expect_flow(4, 0, ON_LOWER, "S1 flow on B2");
+    expect_flow(11, 2, ON_LOWER, "S2 flow 14 of 16");
+    expect_flow(11, 3, WAITING_HIGHER, "S2 flow 15 of 16");
+    expect_tokens(1, 0, 15, 0, "B1 held by fifteen S0 flows");
+    expect_tokens(2, 0, 1, 15, "B2 held by the S1 flow and fifteen S2 flows");
+
+    note("the S1 flow stops");
+    wait_change_point();
+    gen_on[4] = 0;
+    wait_settled(2);
+    expect_flow(4, 0, IDLE_LOWER, "S1 flow stopped on B2");
+    expect_flow(11, 3, ON_LOWER, "S2 flow 15 on the token that the S1 flow released");
+    expect_tokens(2, 0, 0, 16, "B2 held by sixteen S2 flows");
     wait_change_point();
     for (int p = 0; p < PORTS; p++) gen_on[p] = 0;
   endtask

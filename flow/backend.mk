@@ -44,7 +44,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.inputs | $(FLOW_LIBS)
 	$(call back_run,flow/detailed_route.tcl,5_route)
 	@cat $(FLOW_DIR)/reports/5_route_summary.rpt
 
-# Timing ECO on extracted wires with incremental routing
+# Timing ECO on extracted wires: threshold-voltage swaps only, so the routing stands
 $(FLOW_DIR)/5_2_eco.inputs: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/extract.tcl $(BACK_OPEN) FORCE
 	$(call back_inputs,eco)
 
@@ -52,10 +52,9 @@ $(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_2_eco.inputs | $(FLOW_LIBS)
 	$(call back_run,flow/eco.tcl,5_2_eco)
 	@cat $(FLOW_DIR)/reports/5_2_eco_summary.rpt
 
-# Fill, final views, extracted timing at both corners and the GDS stream. The final database is
-# made from the detailed router's until the ECO stage routes its changes (runs/routing.rst); with
-# FINAL_INPUT=5_2_eco it is made from the ECO's.
-FINAL_INPUT ?= 5_route
+# Fill, final views, extracted timing at both corners and the GDS stream, from the ECO's database
+# unless FINAL_INPUT names another stage
+FINAL_INPUT ?= 5_2_eco
 export FINAL_INPUT
 $(FLOW_DIR)/6_final.inputs: $(FLOW_DIR)/$(FINAL_INPUT).odb flow/finish.tcl flow/extract.tcl $(BACK_OPEN) FORCE
 	$(call back_inputs,final)

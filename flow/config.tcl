@@ -3,7 +3,8 @@
 set design honiton_noc
 set platform /opt/orfs/flow/platforms/asap7
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
-set threads 8
+# Runs repeat exactly only at a fixed thread count
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Kit views
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef

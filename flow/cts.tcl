@@ -21,8 +21,7 @@ puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off clk"
 clock_tree_synthesis -root_buf $back(tree_buffer) -buf_list [list $back(tree_buffer)] \
   -sink_clustering_enable -repair_clock_nets
 
-# SRAM clock pins onto the nearest leaf of the register tree. A leaf is a tree buffer whose net drives
-# flops and that reaches clk through buffers only, so the SRAMs are clocked with their neighbours.
+# Leaves of the register tree: tree buffers whose nets drive flops and reach clk through buffers only
 proc driver_of {net} {
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} {
@@ -63,8 +62,16 @@ foreach net [$block getNets] {
 }
 puts "cts: [llength $leaves] leaf nets on clk"
 
-foreach pin $sram_clock_pins {
-  set box [$pin getBBox]
+# Each SRAM's rclk and wclk (25 fF each) on a tree buffer of their own, fed from the net that drives
+# the nearest leaf. Hung on the leaf itself in run 11, they slowed twelve leaves to 98 ps of clock
+# slew at TT and put 30 ps of wire between leaf and SRAM, which cost hold on the write data.
+set sram_cells {}
+foreach cell [get_cells -filter "ref_name == $macros(master)"] {
+  dict set sram_cells [[sta::sta_to_db_inst $cell] getName] $cell
+}
+set sram_buffers 0
+foreach {read_pin write_pin} $sram_clock_pins {
+  set box [$write_pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
@@ -76,10 +83,29 @@ foreach pin $sram_clock_pins {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$pin getInst] getName] \
-    [[$pin getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  set feed [[[[driver_of $best] getInst] findITerm A] getNet]
+  $read_pin connect $feed
+  $write_pin connect $feed
+  set sram [[$write_pin getInst] getName]
+  set outline [[$write_pin getInst] getBBox]
+  set offset [expr {$macros(halo) + 1.0}]
+  if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
+    set buffer_x [expr {double([$outline xMin]) / $dbu - $offset}]
+  } else {
+    set buffer_x [expr {double([$outline xMax]) / $dbu + $offset}]
+  }
+  set location [list $buffer_x [expr {double($pin_y) / $dbu}]]
+  set load_pins [get_pins -of_objects [dict get $sram_cells $sram] -filter "lib_pin_name =~ ?clk"]
+  insert_buffer -buffer_cell $back(tree_buffer) -load_pins $load_pins \
+    -location $location -buffer_name sram_clock_buffer -net_name sram_clock_net
+  if {[[$write_pin getNet] getITermCount] != 3} {
+    error "cts: no clock buffer ahead of $sram"
+  }
+  incr sram_buffers
+  puts [format "cts: %s clocked from %s, its leaf %.1f um away" $sram [$feed getName] \
+    [expr {$best_distance / 1000.0}]]
 }
+puts "cts: $sram_buffers SRAM clock buffers"
 
 # Port budgets from the mean arrival of the built tree. scan_en stays held from here on: its cfg_clk
 # input delay now counts the reference register's latency inside a bound that ignores latency, so

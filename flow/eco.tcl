@@ -1,5 +1,4 @@
-# Timing ECO on the routed database: repair on extracted wires, legalize the changed cells only, and
-# route again the nets whose pins changed
+# Timing ECO on the routed database: threshold-voltage swaps on extracted wires, no new routing
 source flow/config.tcl
 set stage_input $flow_dir/5_route.odb
 set ::clock_tree_built 1
@@ -16,114 +15,110 @@ puts $summary "eco: $renamed nets renamed"
 timing_summary $summary routed
 timing_reports 5_2_eco_before
 
-proc violations {} {
+# An LVT cell and its SLVT twin share outline, pins and metal, so a swap leaves every wire valid
+# and needs only the new GDS. Resizing or buffering would need routing again, which the detailed
+# router did not converge on for run 11 (runs/routing.rst). Clock tree cells and registers stay.
+set db [ord::get_db]
+proc slvt_twin {inst} {
+  set master [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_L $master] || [regexp {^(BUFx12f|SDF|DFF|ICG|DHL|DLL|TAP|TIE|FILL)} $master]} {
+    return NULL
+  }
+  if {[regexp {^(clkbuf|clkload|delaybuf|sram_clock|clock_gate_delay)} [$inst getName]]} {
+    return NULL
+  }
+  return [$::db findMaster [string range $master 0 end-1]SL]
+}
+
+set swapped {}
+proc swap {inst} {
+  set twin [slvt_twin $inst]
+  if {$twin eq "NULL"} {
+    return 0
+  }
+  dict set ::swapped [$inst getName] [[$inst getMaster] getName]
+  $inst swapMaster $twin
+  return 1
+}
+
+proc path_insts {path_end} {
+  set insts {}
+  foreach pin [[$path_end path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    if {[lsearch -exact $insts $inst] < 0} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+# Setup: every cell on each failing path, worst paths first, until the margin is met
+set margin $back(eco_setup_margin_ps)
+for {set round 1} {$round <= 10} {incr round} {
+  set ends [find_timing_paths -path_delay max -scenes ss -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $margin -sort_by_slack]
+  if {![llength $ends]} break
   set count 0
-  foreach scene {ss ff} side {max min} {
-    if {[sta::worst_slack_scene [sta::find_scene $scene] $side] < 0.0} {
-      incr count
+  foreach path_end $ends {
+    foreach inst [path_insts $path_end] {
+      if {![dict exists $swapped [$inst getName]]} {
+        incr count [swap $inst]
+      }
     }
   }
-  return $count
+  puts $summary [format "eco: setup round %d, %d paths under the margin, %d cells to SLVT" $round [llength $ends] $count]
+  if {!$count} break
 }
 
-if {![violations]} {
-  puts $summary "eco: no violation, database unchanged"
-  close $summary
-  write_db $flow_dir/5_2_eco.odb
-  exit
-}
-
-# Each cell's master, orientation and place before the repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrient] [$inst getLocation]]
-}
-
-# Buffer removal is left out: it takes nets apart under their routes, which stopped an earlier round
-# in the global router (a crash in getPinGridPositions).
-repair_timing -setup_margin $back(eco_setup_margin_ps) -hold_margin $back(eco_hold_margin_ps) \
-  -skip_buffer_removal -verbose
-
-# Only new and resized cells move. The global router listens from here, so the nets of every cell that
-# changed get new guides.
-global_route -start_incremental
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Slew: the driver of each pin over its limit at SS
+report_check_types -max_slew -violators > $reports/5_2_eco_slew.rpt
+set channel [open $reports/5_2_eco_slew.rpt]
+set slew_pins {}
+foreach line [split [read $channel] \n] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    lappend slew_pins $name
   }
 }
-detailed_placement -incremental
-check_placement -verbose
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getOrient] [$inst getLocation]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    lappend changed $inst
+close $channel
+set count 0
+foreach name $slew_pins {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {![llength $pin]} {
+    error "eco: slew pin $name not found"
   }
-}
-set dirty {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set dirty [$net getName] $net
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && ![dict exists $swapped [[$driver getInst] getName]]} {
+      incr count [swap [$driver getInst]]
     }
   }
 }
+puts $summary "eco: $count slew drivers to SLVT"
 
-# A net is dirty to the global router once its driver is connected again
-foreach net [dict values $dirty] {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $iterm disconnect
-      $iterm connect $net
+# Hold: a faster cell on a hold path that now fails goes back to LVT
+set hold_margin $back(eco_hold_margin_ps)
+set reverted 0
+for {set round 1} {$round <= 10} {incr round} {
+  set ends [find_timing_paths -path_delay min -scenes ff -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $hold_margin -sort_by_slack]
+  set count 0
+  foreach path_end $ends {
+    foreach inst [path_insts $path_end] {
+      set name [$inst getName]
+      if {[dict exists $swapped $name]} {
+        $inst swapMaster [$db findMaster [dict get $swapped $name]]
+        dict unset swapped $name
+        incr count
+      }
     }
   }
+  incr reverted $count
+  if {!$count} break
 }
-global_route -end_incremental -congestion_report_file $reports/5_2_eco_congestion.rpt
-set ripped 0
-foreach net [dict values $dirty] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr ripped
-  }
-}
-puts $summary "eco: [llength $changed] cells new, resized or moved, $ripped nets routed again"
+puts $summary "eco: [dict size $swapped] cells swapped to SLVT, $reverted put back for hold"
 
-# Guides only on the nets to be routed. The routed database keeps every net's guides from global
-# route, and the detailed router routes each net that has guides again on top of its old wires
-# (934,810 markers a third of the way through its first pass).
-set kept 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $dirty [$net getName]] && [llength [$net getGuides]]} {
-    $net clearGuides
-    incr kept
-  }
-}
-puts $summary "eco: guides cleared on $kept routed nets"
-
-detailed_route -output_drc $reports/5_2_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
-set markers 0
-if {[file exists $reports/5_2_eco_drc.rpt]} {
-  set channel [open $reports/5_2_eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
-puts $summary "router markers $markers"
-check_antennas -report_file $reports/5_2_eco_antennas.rpt
-global_connect
-
-rename_clashing_nets
-extract $reports/5_2_eco.spef
 timing_summary $summary eco
 timing_reports 5_2_eco
 puts $summary [cell_summary]

@@ -1,6 +1,6 @@
 # Fill, final database and views, timing on extracted parasitics at both corners, and the GDS stream
 source flow/config.tcl
-set stage_input $flow_dir/[expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "5_route"}].odb
+set stage_input $flow_dir/[expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "5_2_eco"}].odb
 set ::clock_tree_built 1
 source flow/corners.tcl
 

@@ -46,8 +46,9 @@ report_checks -path_delay max -scenes ss -group_path_count 10 -sort_by_slack \
 
 # Slew and capacitance on routed wires, then setup and hold, each followed by legal placement and
 # rerouting of the nets that moved. Without a margin, 17 pins ended up to 7 ps over the 320 ps slew
-# limit once legalization had moved their loads.
-repair_design -slew_margin 10 -cap_margin 10
+# limit once legalization had moved their loads. With 10%, run 11 still read up to 341 ps on extracted
+# wires, on an x1 flop's output spread over 78 um and on inverters driving SRAM data pins 80 um away.
+repair_design -slew_margin 25 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt

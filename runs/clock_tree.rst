@@ -19,10 +19,11 @@ register port in the south.
 SRAM clocks
 -----------
 
-The 24 SRAM clock pins (``rclk``, ``wclk``) are taken off ``clk`` before the tree is built and
-connected afterwards to the nearest of the 403 leaf nets of the register tree, at most 8.2 um
-from the leaf buffer. The SRAMs then arrive 18 to 30 ps after the registers' mean at SS, where a
-macro tree of their own would have put them well ahead of it.
+The 24 SRAM clock pins (``rclk``, ``wclk``) are taken off ``clk`` before the tree is built, since
+a macro tree of their own would put the SRAMs well ahead of the registers. After the tree, each
+SRAM gets a ``BUFx12f_ASAP7_75t_L`` of its own beside its clock pins, fed from the net that drives
+the nearest leaf buffer, so that it sits one level deep like its neighbours. Up to run 11 both pins
+hung on that leaf directly, and their 50 fF slowed twelve leaves (see run 12).
 
 Run 1: the scan enable and the clock gates
 ------------------------------------------
@@ -117,6 +118,38 @@ standard cells                      60,495 (321 SLVT)
 The setup misses before repair were again the clock gates' enables and the satellites' record
 registers (``g_flow[13].u_state_gate.u_icg/ENA``, ``record_entry``). The SRAM clocks sit 16.8 to
 42.3 ps after the registers' mean at SS, on leaves at most 10.0 um from their buffers.
+
+Run 12: a buffer for each SRAM
+------------------------------
+
+Sign-off of run 11 found the clock slew at 76 register clock pins over the 60 ps bound at TT, worst
+98 ps. On run 11's extracted wires, the 199 clock pins over 60 ps at SS were all on the twelve
+leaves that also drove an SRAM, two pins each. The two clock pins add 50 fF
+to a leaf of about 15 fF, and the same leaves put up to 30 ps of wire between the leaf buffer and
+the SRAM, which is what the three hold misses on ``wdata_in`` of run 11 lacked::
+
+    clkbuf_leaf_203_clk_regs/Y   22 loads  65.8 fF  slew 39.0  (FF)
+    ...u_sram_low.u_macro/wclk              slew 72.1  wire 30.2 ps
+
+Run 12 gives each SRAM its own tree buffer, as described above. A first attempt passed the SRAM's
+pin names to ``insert_buffer`` with the database's escaped brackets, which found no pin and left
+both pins on the feeding net (131 fF, 152 ps of slew, 128 ps of skew). The script now takes the
+pins from the timing graph and stops when a buffer is missing.
+
+==================================  ==============  ==============
+Figure                              Run 11          Run 12
+==================================  ==============  ==============
+clk mean arrival SS / FF (ps)       328.4 / 193.4   328.4 / 193.4
+clk skew SS / FF (ps)               68.4 / 49.7     44.9 / 30.8
+gated registers from the mean (ps)  -5.0 / -4.0     -4.9 / -4.0
+worst port register SS / FF (ps)    +32.1 / +21.1   +14.5 / +11.4
+SRAMs from the mean SS (ps)         +16.8 to +42.3  +12.7 to +30.8
+setup SS before repair (ps)         -200.3          -174.8
+hold FF before repair (ps)          -49.4           -42.1
+hold cells                          5,741           5,310
+setup / hold after repair (ps)      +12.0 / +6.8    +10.3 / +7.6
+standard cells                      60,495          60,078
+==================================  ==============  ==============
 
 Scan chain ends
 ---------------

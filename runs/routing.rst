@@ -5,9 +5,9 @@ Routing runs in two stages, each with its own database. ``flow/global_route.tcl`
 access and global routing on M2 to M7, repairs slew and then setup and hold on global-route
 parasitics, reroutes what legalization moved, and runs antenna repair (``5_1_grt.odb``).
 ``flow/detailed_route.tcl`` runs the detailed router on 8 threads (``5_route.odb``).
-``flow/eco.tcl`` repairs timing on extracted parasitics and routes the changes (``5_2_eco.odb``),
-and ``flow/finish.tcl`` fills the rows, writes the final views and times them on extracted wires
-at SS and FF. Timing is in functional mode with ``scan_en`` held at 0. Runs B4 and B5 used one
+``flow/eco.tcl`` repairs timing on extracted parasitics by threshold-voltage swaps alone
+(``5_2_eco.odb``), and ``flow/finish.tcl`` fills the rows, writes the final views and times them on
+extracted wires at SS and FF. Timing is in functional mode with ``scan_en`` held at 0. Runs B4 and B5 used one
 script, ``flow/route.tcl``, for both steps, on the back end's own copy of run 9's placement.
 
 Global route
@@ -176,7 +176,7 @@ The slew limit of 320 ps is broken on 7 pins at SS, worst ``_80832_/A`` at 341 p
 ECO on run 11
 -------------
 
-``eco.tcl`` now follows the routed database more closely. It extracts, repairs with a 5 ps setup
+Up to run 11, ``eco.tcl`` followed the routed database more closely. It extracts, repairs with a 5 ps setup
 and a 3 ps hold margin without buffer removal, locks every unchanged cell around an incremental
 legal placement, marks the nets of every new, resized or moved cell dirty to the global router by
 connecting their drivers again, and destroys only those nets' wires before detailed routing. On
@@ -193,8 +193,84 @@ third of the way through the first pass:
    76 wires, but the first pass again reached ``Completing 30% with 934810 violations``, the same
    count, at 15.5 GB.
 
-The identical count points at the router's view of the existing wires, not at the new ones, and
-was not traced further. Until the stage routes, ``make final`` makes the final database from the
-detailed router's (``FINAL_INPUT=5_route``), so the three hold misses and the seven slew pins stay
-open. The next attempt is the held-net method: route the changed nets in a scratch session in
-which every other net is special, and splice their wiring into the routed database.
+Three more runs on run 11's databases, each with 4 to 6 threads beside other work and stopped in the
+first pass, narrowed this down:
+
+=========================================================  ==========  ===========================
+Database and session                                       At 20%      At 30%
+=========================================================  ==========  ===========================
+``5_route.odb`` unchanged, router alone                    0           142
+``5_route.odb`` extracted first, as in the ECO             0 (at 10%)  not reached (stopped)
+ECO database written after repair, router in a new session 0           934,810
+=========================================================  ==========  ===========================
+
+So the router takes the routed database as it stands, and neither extraction nor the session is the
+cause. The markers come with the ECO's edits, in the part of the die that the pass reaches between
+20% and 30%, and in the same number whatever the guides. Eight delay cells cannot account for them
+alone. The next step is a run with all markers written out at the end of that pass, to see where
+they lie. That run was not made, and the incremental-route ECO was replaced (see run 12).
+
+Run 12
+------
+
+Run 12 follows the clock tree change of the same name (``clock_tree.rst``), which gives each SRAM a
+clock buffer of its own. Global-route repair now keeps 25% of slew and 20% of capacitance in
+hand, since run 11 read up to 341 ps on extracted wires after repair with 10%. Its worst pins were
+an x1 flop's output spread over 78 um (``u_rsp_dist.entry0_flit[97]``) and inverters driving SRAM
+data pins 80 um away.
+
+=================================  ================  ================
+Global route                       Run 11            Run 12
+=================================  ================  ================
+slew repair                        31 nets, 59 buf.  190 nets, 382 buf.
+setup SS before repair (ps)        -37.0 / -4,264    -35.9 / -4,249
+hold FF before repair (ps)         -11.5 / -17.4     -2.9 / -7.7
+setup SS after repair (ps)         +29.9 / 0         +30.3 / 0
+hold FF after repair (ps)          +9.7 / 0          +10.8 / 0
+overflow                           0                 0
+standard cells                     61,377 (386 SLVT) 61,613 (381 SLVT)
+=================================  ================  ================
+
+The detailed router converged to no marker in seven passes (21,879, 2,368, 1,599, 26, 3, 3, 0) in
+1 h 55 min, with 22.4 GB at its peak, 477,357 um of wire and 690,208 vias.
+
+On extracted wires hold now passed, but setup missed on two endpoints and one pin still broke the
+slew limit:
+
+====================  ==================  =========================================
+Check (extracted)     Run 11              Run 12, routed
+====================  ==================  =========================================
+setup SS              +16.9 / 0           -7.9 / -14.9 (``bb_link_flit[668]``, ``[641]``)
+hold FF               -3.7 / -5.5         +2.1 / 0
+slew pins over 320    7, worst 341 ps     1, ``_66679_/Y`` at 334 ps
+====================  ==================  =========================================
+
+Both setup paths end in an ``OAI21x1`` that drives a backbone link register over a long wire, with
+274 ps of slew at its output (131 ps of cell delay) where global route had estimated less::
+
+    _59988_/Y (OAI21x1_ASAP7_75t_L)    21.3 fF  slew 274.2  delay 131.3
+    bb_link_flit[668]$_DFF_P_/D                          wire 21.1    slack -7.9
+
+ECO by threshold-voltage swaps
+------------------------------
+
+An LVT cell and its SLVT twin share outline, pins and metal, so swapping one for the other leaves
+every wire valid and needs no router. ``eco.tcl`` now does only that. On extracted wires it swaps
+every LVT cell on each path within 5 ps of a setup miss at SS and the driver of each pin over the
+slew limit, and then puts back any swapped cell that lies on a hold path within 3 ps at FF. Clock
+tree cells, registers and clock gates are left alone. The stage takes about 3 minutes, and ``make
+final`` now finishes from its database (``FINAL_INPUT=5_2_eco``).
+
+On run 12 it swapped 19 cells on four setup paths and one slew driver, and put none back:
+
+====================  ==================  ==================
+Check (extracted)     Routed              After the ECO
+====================  ==================  ==================
+setup SS              -7.9 / -14.9        +9.2 / 0
+hold FF               +2.1 / 0            +2.1 / 0
+slew pins over 320    1                   0
+SLVT cells            381 (0.6%)          401 (0.7%)
+====================  ==================  ==================
+
+The swaps cannot mend a hold miss or a net that needs a buffer, and a change of cell size or any
+new cell still needs routing again, which stays open (see "ECO on run 11").

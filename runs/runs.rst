@@ -39,6 +39,11 @@ B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7
 11    fill, extraction, stream                routed, GDS      +16.9       0           -3.7              0      61,377 cells
 11    whole sign-off run                      signed off:      met         0           -3.7              0      DRC, LVS pass
                                               open (2 items)
+12    SRAM clock buffers; slew margin 25%     clock tree       +10.3       0           +7.6                     60,078 cells
+12    global route                            global route     +30.3       0           +10.8   0                61,613 cells
+12    detailed route, extracted               routed           -7.9        -14.9       +2.1              0      61,613 cells
+12    ECO: 20 cells swapped to SLVT           routed           +9.2        0           +2.1              0      61,613 cells
+12    fill, extraction, stream                routed, GDS      +9.2        0           +2.1              0      61,613 cells
 ====  ======================================  ===============  ==========  ==========  ======  ========  =====  ===============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and
@@ -52,6 +57,10 @@ ends moved. Its clock tree and routing rows are timed with propagated clocks, se
 at FF, on placement and then global-route parasitics, and its final row on extracted wires. The
 final database is made from the detailed router's, since the ECO's detailed route was stopped.
 ``signoff.rst`` is the record of the sign-off run.
+
+Run 12 starts again from the same placed database, with each SRAM on a clock buffer of its own and
+more slew margin at global route (``clock_tree.rst``, ``routing.rst``). Its final database is made
+from the ECO's, which swaps cells to SLVT on the routed database without routing again.
 
 Runs B1 to B5 are the back end, on its own copy of run 9's placed database in ``build/flow-back/``,
 so they precede the satellite change of run 10. Their hold column is at the fast corner, and B5's

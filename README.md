@@ -35,6 +35,8 @@ The RTL is frozen as of commit `d83d036`. The layout figures come from run 11 ([
 
 ## Status
 
+Run 12 (commit of this note) is routed and finished: each SRAM has a clock buffer of its own, and an ECO stage that swaps cells to SLVT on the routed database closed setup. On the flow's own extraction it meets setup by +9.2 ps at SS and hold by +2.1 ps at FF, with no pin over the slew limit ([runs/routing.rst](runs/routing.rst)). Its whole sign-off run had not finished when this was written, so the table above and the paragraphs below still describe run 11.
+
 The block is **not signed off**. The whole sign-off run on run 11 ended SIGNOFF FAIL: most of its failures were pending rows with nothing left under them, which are now removed, and [signoff/pending](signoff/pending) lists the three misses (hold, slew, clock slew), each with its figure.
 
 Closed: the specification, the review table, the Murphi models of the token protocol, the full RTL at `FLOWS` = 16 (frozen), the testbench with twelve runs and its reference model, mutants and coverage (both in CI), the constraints for both modes, and the flow from the sources to a routed database and GDS with its checks. In the whole sign-off run, setup in both modes at SS, routing, LVS, placement, macros, the supply grid, power, IR drop, DRC, equivalence, the RTL match, crossings, gate-level simulation, coverage and mutants pass. The revision B pin trial routed both pin maps without overflow ([runs/pin_trial.rst](runs/pin_trial.rst)).

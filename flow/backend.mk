@@ -45,11 +45,12 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.inputs | $(FLOW_LIBS)
 	@cat $(FLOW_DIR)/reports/5_route_summary.rpt
 
 # Timing ECO on extracted wires: threshold-voltage swaps only, so the routing stands
-$(FLOW_DIR)/5_2_eco.inputs: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/extract.tcl $(BACK_OPEN) FORCE
+$(FLOW_DIR)/5_2_eco.inputs: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/eco_apply.tcl flow/extract.tcl $(BACK_OPEN) FORCE
 	$(call back_inputs,eco)
 
 $(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_2_eco.inputs | $(FLOW_LIBS)
 	$(call back_run,flow/eco.tcl,5_2_eco)
+	$(call back_run,flow/eco_apply.tcl,5_2_eco_apply)
 	@cat $(FLOW_DIR)/reports/5_2_eco_summary.rpt
 
 # Fill, final views, extracted timing at both corners and the GDS stream, from the ECO's database

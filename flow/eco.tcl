@@ -124,4 +124,11 @@ timing_reports 5_2_eco
 puts $summary [cell_summary]
 close $summary
 
-write_db $flow_dir/5_2_eco.odb
+# Extraction drops the router's patches from this session's database, so eco_apply.tcl makes the
+# swaps on the routed database as it was written
+set channel [open $flow_dir/5_2_eco_swaps.txt w]
+foreach name [dict keys $swapped] {
+  set inst [$block findInst $name]
+  puts $channel [list $name [[$inst getMaster] getName]]
+}
+close $channel

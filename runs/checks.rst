@@ -97,3 +97,8 @@ On run 11's final database all five pass: every control output known after each 
 chains shift with the expected polarity, 0.62% SLVT, 51.18% utilization against the final bounds
 of 44% to 60%, and every port register within 58.8 ps of the mean clock arrival, none behind a
 clock gate.
+
+On run 12's final database, made from the ECO's, all five pass again: every control output known
+after each reset, all 16 chains shift with the expected polarity (``scan_shift: PASS``), 401 of
+62,393 cells SLVT (0.64%), 51.29% utilization, and every port register within the bound (worst
++22.1 ps at SS, clock skew 49.9 ps at SS, SRAMs +11.3 to +30.4 ps from the mean).

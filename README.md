@@ -35,7 +35,7 @@ The RTL is frozen as of commit `d83d036`. The layout figures come from run 11 ([
 
 ## Status
 
-Run 12 (commit of this note) is routed and finished: each SRAM has a clock buffer of its own, and an ECO stage that swaps cells to SLVT on the routed database closed setup. On the flow's own extraction it meets setup by +9.2 ps at SS and hold by +2.1 ps at FF, with no pin over the slew limit ([runs/routing.rst](runs/routing.rst)). Its whole sign-off run had not finished when this was written, so the table above and the paragraphs below still describe run 11.
+Run 12 is routed and finished from the scripts of commit `5a0f90d`: each SRAM has a clock buffer of its own, and an ECO stage that swaps cells to SLVT on the routed database closed setup. On the flow's own extraction it meets setup by +9.2 ps at SS and hold by +2.1 ps at FF, with no pin over the slew limit ([runs/routing.rst](runs/routing.rst)). Its whole sign-off run confirmed setup, hold and slew, but it failed routing, DRC and LVS, because the ECO wrote its database after extraction, which drops the router's patches (12,249 M2 minimum-area markers). The ECO now makes its swaps on the routed database as written (`flow/eco_apply.tcl`). The same run's `electrical` check also fails on 156 ports that meet logic without a buffer, which this version of `signoff` checks and run 11's run did not report; the flow buffers no port yet. Until a sign-off run on the mended database lands, the table above and the paragraphs below describe run 11.
 
 The block is **not signed off**. The whole sign-off run on run 11 ended SIGNOFF FAIL: most of its failures were pending rows with nothing left under them, which are now removed, and [signoff/pending](signoff/pending) lists the three misses (hold, slew, clock slew), each with its figure.
 

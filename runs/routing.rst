@@ -272,5 +272,9 @@ slew pins over 320    1                   0
 SLVT cells            381 (0.6%)          401 (0.7%)
 ====================  ==================  ==================
 
+The first version wrote its database after extraction, which drops the router's patches, and the
+whole sign-off run on that database failed routing, DRC and LVS (``signoff.rst``). ``eco.tcl`` now
+writes its list of swaps, and ``eco_apply.tcl`` makes them on ``5_route.odb`` as the router wrote it.
+
 The swaps cannot mend a hold miss or a net that needs a buffer, and a change of cell size or any
 new cell still needs routing again, which stays open (see "ECO on run 11").

@@ -44,6 +44,8 @@ B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7
 12    detailed route, extracted               routed           -7.9        -14.9       +2.1              0      61,613 cells
 12    ECO: 20 cells swapped to SLVT           routed           +9.2        0           +2.1              0      61,613 cells
 12    fill, extraction, stream                routed, GDS      +9.2        0           +2.1              0      61,613 cells
+12    whole sign-off run; routing, DRC, LVS   all but port     +9.2        0           +2.1              0      DRC, LVS pass
+      again on the mended database            buffers
 ====  ======================================  ===============  ==========  ==========  ======  ========  =====  ===============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and

@@ -1,5 +1,8 @@
-Sign-off run on run 11
-======================
+Sign-off runs
+=============
+
+Run 11
+------
 
 The first whole ``signoff run signoff/honiton_noc.toml --record`` ran on run 11's final database
 (``build/flow/6_final.odb`` and ``6_final.gds``, finished from the detailed router's database) and
@@ -72,7 +75,7 @@ The run's last line::
     rebuilt, levels, faults
 
 Timing audit with more patience
--------------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``signoff run --only clocks,sdc,constrained,exceptions`` with ``patience = 6`` then ran on the same
 database in 71 minutes. ``sdc``, ``constrained`` and ``exceptions`` pass (55,393 timed endpoints,
@@ -81,3 +84,53 @@ clock slew: 76 of 10,406 register clock pins see up to 98 ps at TT, where the bo
 ``g_backbone[1].u_backbone.holder[3]``. These are registers behind clock gates, whose gated nets the
 tree builder leaves unbuffered. The port registers' arrivals, which ``make clock-report`` judges,
 are within their bound.
+
+The clock slew was later traced to the SRAMs rather than the gates. Each of the twelve slow leaves
+also drove an SRAM's two clock pins, and ``holder[3]`` sat on one of them (``clock_tree.rst``,
+run 12).
+
+Run 12
+------
+
+The whole ``signoff run signoff/honiton_noc.toml --record`` ran on run 12's final database with
+8 cores in 80 minutes, with the pending list of run 11 (slack, electrical slew, clock slew). It
+ended SIGNOFF FAIL, with 22 checks passed. Its figures are in ``signoff.csv``.
+
+The three misses of run 11 are gone. ``slack``, ``clocks`` and ``electrical`` failed only because
+their pending rows had nothing left under them, and the rows were removed:
+
+========================  ==========================  ==========================
+Figure                    Run 11                      Run 12
+========================  ==========================  ==========================
+setup slack, SS           +16.9 ps                    +9.2 ps
+hold slack, FF            -3.7 ps (3 endpoints)       +2.1 ps
+slew over 320 ps, SS      7 pins, worst 341 ps        0, worst 317.2 ps
+clock slew at TT          98.0 ps (76 pins over 60)   25.4 ps
+clock skew                77.5 ps                     49.9 ps
+port register off mean   37.4 ps (bound 58.8)        22.1 ps
+static drop, VDD          1.92%                       1.92%
+power, ``workload``       92.0 mW                     92.1 mW
+wire length               476,270 um                  477,357 um
+========================  ==========================  ==========================
+
+Two faults remain:
+
+* ``routing``, ``drc`` and ``lvs`` failed on the database that the first ECO stage wrote. It swapped
+  the cells after extracting the routed database, and extraction drops the router's patches, so the
+  database lost them (12,249 M2 minimum-area markers, 12,923 V1 enclosure markers in the deck, and
+  four M2 shapes that the GDS lacked). ``flow/eco_apply.tcl`` now makes the swaps on the routed
+  database as written, and the final database was finished again from it.
+* ``electrical`` fails ``port_buffers``: 156 of the 2,352 ports meet logic with no buffer or pad
+  between, for example ``cfg_ack`` and ``cfg_addr[2]``. Run 11's run did not report this item. The
+  flow puts no buffer at the ports, and adding them needs placement and routing again, so the item
+  stands in ``signoff/pending``.
+
+The other notes match run 11's: DRC drew its windows afresh, ``rtl`` rests on random cycles for 18
+compare points, and the power and drop figures rest on the SRAM's typical view.
+
+``signoff run --only routing,drc,lvs --out build/signoff-layout`` then ran on the mended final
+database and passed all three in 14 minutes: no open, short or routing-rule marker, the deck clean
+on 52 of the 260 windows with 23,137 markers in the 16 rules that stock blocks break too, and the
+metal traced to every pin. A whole run on the mended database has not been made, so the block's
+verdict still rests on the two runs together. On them, every check passes but ``electrical``
+(``port_buffers``), which is pending.

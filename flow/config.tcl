@@ -105,6 +105,7 @@ set place(density) 0.60
 set place(timing_driven) 0
 set place(routability_driven) 0
 set place(repair_timing) 1
+set place(port_buffer) BUFx2_ASAP7_75t_L
 set place(setup_margin_ps) 0
 
 # Clock tree, routing and ECO

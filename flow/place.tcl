@@ -9,6 +9,33 @@ file mkdir $reports
 repair_tie_fanout [lindex $synth(tie_lo) 0]/[lindex $synth(tie_lo) 1]
 repair_tie_fanout [lindex $synth(tie_hi) 0]/[lindex $synth(tie_hi) 1]
 
+# A buffer at every port, so that no port meets logic directly. buffer_ports passes over inputs that
+# the session holds by case analysis (test_mode), and those get theirs from insert_buffer.
+buffer_ports -inputs -outputs -buffer_cell $place(port_buffer)
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set clock_ports {clk cfg_clk}
+proc lone_buffer {net} {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} { return 0 }
+  return [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+  if {[lone_buffer $net]} continue
+  set box [$bterm getBBox]
+  set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+  insert_buffer -buffer_cell $place(port_buffer) -net [get_nets [$net getName]] -location $location \
+    -buffer_name port_buffer -net_name port_net
+  if {![lone_buffer [$bterm getNet]]} {
+    error "place: no buffer at port [$bterm getName]"
+  }
+  incr port_buffers
+}
+puts "place: $port_buffers ports buffered by insert_buffer"
+
 # Electrical repair: slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

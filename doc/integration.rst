@@ -4,7 +4,7 @@ Honiton-NoC integration notes
 ``honiton_noc`` is delivered as one hard block, placed and routed flat on M1 to M7 in ASAP7. The top
 level owns M8 and M9 and feeds the block's supplies from them. This note lists the views that come
 with the block, and what the top level must provide and can expect at its edges. The ports and
-their protocols are in the interface specification (``doc/interface.rst``).
+their protocols are in the Honiton-NoC interface specification.
 
 Views
 -----
@@ -38,6 +38,13 @@ Outline and supplies
 The die is 127.98 by 191.97 um, with west and east as the long edges. ``VDD`` and ``VSS`` straps
 run on M7 every 10.8 um and are the block's supply pins. The top level drops its M8 straps onto
 them. The SRAMs' supply pins are on M4 and are reached from the block's own M5 straps.
+
+Port buffers
+------------
+
+Every signal port has a ``BUFx2_ASAP7_75t_L`` of its own next to its pin, so an input presents one
+buffer's input to the top level and an output is driven by one buffer into at most 5 fF, as the
+constraints assume. The clock ports are the exception. Each drives the first buffer of its own tree.
 
 Clocks
 ------

@@ -10,7 +10,8 @@ repair_tie_fanout [lindex $synth(tie_lo) 0]/[lindex $synth(tie_lo) 1]
 repair_tie_fanout [lindex $synth(tie_hi) 0]/[lindex $synth(tie_hi) 1]
 
 # A buffer at every port, so that no port meets logic directly. buffer_ports passes over inputs that
-# the session holds by case analysis (test_mode), and those get theirs from insert_buffer.
+# the session holds by case analysis (test_mode) and outputs driven by a tie cell, and those get theirs
+# from insert_buffer. An input without a load needs none.
 buffer_ports -inputs -outputs -buffer_cell $place(port_buffer)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -24,7 +25,7 @@ set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
-  if {[lone_buffer $net]} continue
+  if {[lone_buffer $net] || [llength [$net getITerms]] == 0} continue
   set box [$bterm getBBox]
   set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
   insert_buffer -buffer_cell $place(port_buffer) -net [get_nets [$net getName]] -location $location \

@@ -165,3 +165,29 @@ the bound::
 
     port registers 4306, behind a clock gate 0
     clock: every port register within the bound
+
+Run 13: port buffers
+--------------------
+
+Run 13 puts a ``BUFx2_ASAP7_75t_L`` at every signal port before the placement's repair
+(Placement runs), so its tree is built on 2,350 more cells than run 12's, with the same scripts.
+The buffers sit at the pins and add one buffer's delay to each input path, and the tree's hold
+repair needed 252 fewer cells. ``make clock-report`` on the tree's database reads:
+
+==================================  ==============  ==============
+Figure                              Run 12          Run 13
+==================================  ==============  ==============
+clk mean arrival SS / FF (ps)       328.4 / 193.4   323.5 / 189.7
+clk skew SS / FF (ps)               44.9 / 30.8     45.2 / 28.2
+gated registers from the mean (ps)  -4.9 / -4.0     +0.6 / +0.1
+worst port register SS / FF (ps)    +14.5 / +11.4   +17.9 / +13.7
+SRAMs from the mean SS (ps)         +12.7 to +30.8  +12.3 to +27.3
+setup SS before repair (ps)         -174.8          -164.9
+hold FF before repair (ps)          -42.1           -39.1
+hold cells                          5,310           5,058
+setup / hold after repair (ps)      +10.3 / +7.6    +7.3 / +9.7
+standard cells                      60,078          62,176
+==================================  ==============  ==============
+
+A clean checkout of the same commit, built with ``make signoff`` in an empty build folder, gave a
+tree database identical byte for byte to this one, as were its synthesis netlist and scan chains.

@@ -29,7 +29,7 @@ Starting utilization            45.83%
 ==============================  ===================
 
 The plan expected a core near 109 by 163 um from about 5,400 um2 of cells. The netlist has more
-cell area than that (see ``synthesis.rst``), so the outline grew with it. At RTL freeze the core
+cell area than that (see the record Synthesis runs), so the outline grew with it. At RTL freeze the core
 width went into ``floorplan(core_width)`` in ``flow/config.tcl``, and the outline no longer moves.
 With it set, the floorplan stage wrote a database identical byte for byte to the one that the
 utilization rule had given.

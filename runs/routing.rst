@@ -213,7 +213,7 @@ they lie. That run was not made, and the incremental-route ECO was replaced (see
 Run 12
 ------
 
-Run 12 follows the clock tree change of the same name (``clock_tree.rst``), which gives each SRAM a
+Run 12 follows the clock tree change of the same name (Clock tree runs), which gives each SRAM a
 clock buffer of its own. Global-route repair now keeps 25% of slew and 20% of capacitance in
 hand, since run 11 read up to 341 ps on extracted wires after repair with 10%. Its worst pins were
 an x1 flop's output spread over 78 um (``u_rsp_dist.entry0_flit[97]``) and inverters driving SRAM
@@ -273,7 +273,7 @@ SLVT cells            381 (0.6%)          401 (0.7%)
 ====================  ==================  ==================
 
 The first version wrote its database after extraction, which drops the router's patches, and the
-whole sign-off run on that database failed routing, DRC and LVS (``signoff.rst``). ``eco.tcl`` now
+whole sign-off run on that database failed routing, DRC and LVS (Sign-off runs). ``eco.tcl`` now
 writes its list of swaps, and ``eco_apply.tcl`` makes them on ``5_route.odb`` as the router wrote it.
 
 The swaps cannot mend a hold miss or a net that needs a buffer, and a change of cell size or any

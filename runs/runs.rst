@@ -58,10 +58,10 @@ Run 11 is the first run of the whole chain from the sources, on the RTL frozen a
 ends moved. Its clock tree and routing rows are timed with propagated clocks, setup at SS and hold
 at FF, on placement and then global-route parasitics, and its final row on extracted wires. The
 final database is made from the detailed router's, since the ECO's detailed route was stopped.
-``signoff.rst`` is the record of the sign-off run.
+Sign-off runs is the record of the sign-off run.
 
 Run 12 starts again from the same placed database, with each SRAM on a clock buffer of its own and
-more slew margin at global route (``clock_tree.rst``, ``routing.rst``). Its final database is made
+more slew margin at global route (Clock tree runs, Routing runs). Its final database is made
 from the ECO's, which swaps cells to SLVT on the routed database without routing again.
 
 Runs B1 to B5 are the back end, on its own copy of run 9's placed database in ``build/flow-back/``,
@@ -70,8 +70,8 @@ slack comes from the flow's own extraction, not from sign-off. ``routed_b5.png``
 is run B5's GDS, drawn by ``scripts/layout_picture.py`` (west on the left, SRAM tiles in the centre
 column).
 
-Records: ``synthesis.rst`` (runs 1 and 2, cell counts), ``floorplan.rst`` (the outline, pins and
-SRAM tiles), ``placement.rst`` (runs 3 to 10 and the failing paths), ``checks.rst`` (the flow's
-own checks on bad inputs), ``clock_tree.rst`` (runs B1 to B3 and 11), ``routing.rst`` (runs B4, B5 and 11),
-``pin_trial.rst`` (the revision B pin trial), ``protocol_models.rst`` (the
-Murphi models) and ``verification.rst`` (bench, coverage and mutants).
+The records beside this file are Synthesis runs (runs 1 and 2, cell counts), Floorplan derivation
+(the outline, pins and SRAM tiles), Placement runs (runs 3 to 10 and the failing paths), Flow checks
+on bad inputs, Clock tree runs (runs B1 to B3, 11 and later), Routing runs (runs B4, B5, 11 and
+later), Revision B pin trial, Token protocol models (the Murphi models), Verification runs (bench,
+coverage and mutants) and Sign-off runs.

@@ -48,7 +48,7 @@ Notes that the run printed, and what they leave out:
   specification, and the activity comes from the ``workload`` run without cell delays. The worst
   static drop is 1.92% on ``VDD``, fed over its 12 M7 pin shapes.
 * ``mutants`` caught 28 of 30 and 18 of 20 in control logic; the survivors are listed in
-  ``verification.rst``.
+  Verification runs.
 * ``corners`` notes that one set of RC rules serves the slow and the fast corner.
 
 Main figures of the run:
@@ -86,7 +86,7 @@ tree builder leaves unbuffered. The port registers' arrivals, which ``make clock
 are within their bound.
 
 The clock slew was later traced to the SRAMs rather than the gates. Each of the twelve slow leaves
-also drove an SRAM's two clock pins, and ``holder[3]`` sat on one of them (``clock_tree.rst``,
+also drove an SRAM's two clock pins, and ``holder[3]`` sat on one of them (Clock tree runs,
 run 12).
 
 Run 12

@@ -103,3 +103,56 @@ reads only 4 of the 12 ports. Before these changes the survivor set differed bet
 the same RTL, which was not traced.
 
 The project's own checks on commit ``d83d036``: ``make reset-xcheck`` passes (807 ``clk`` and 95 ``cfg_clk`` edges, every control output known, none high on the first edge of a reset), ``make scan-shift`` passes on all 16 chains of the placed netlist of run 9, and each was seen to fail on a bad input.
+
+Flow 15 of S0
+-------------
+
+The line 451 mutant lets a flow that already holds its lower backbone's token claim it again. The
+backbone grants such a claim without touching its table, so what the mutant changes is timing. The
+flow is busy with the claim for four cycles in every five, and when its higher backbone frees a
+token it claims it up to four cycles late. In S0 a late claim can lose B0 to S1, and ``reclaim``
+now ends its B0 part with a case where that shows in the settled state. B0 has one token, held by
+S0 flow 0, and B1 has two. S0 flow 15 waits on B1 and S1 flow 4 on B2, both for B0. S0 flow 0 stops
+in the window in which S1 flow 0 starts, which both its backbones refuse. The two waiting flows see
+B0's token free in the same cycle, so S0 flow 15 must take it, S1 flow 4 must keep B2 and S1 flow 0
+must go on waiting. When S1 flow 4 reaches B0 first, it releases B2, S1 flow 0 takes that token, and
+S1 flow 4 is left with none once S0 flow 15 evicts it. The case runs twice, the second time with
+the stop a window later. ``reclaim`` grew from 68.9 to 77.9 us of simulated time, about 3% of the
+bench's 275 us.
+
+The mutant was switched on for one satellite and one flow at a time in a scratch copy of the RTL.
+
+=========  ==========  ===========================================================================
+Satellite  Flows       ``reclaim``
+=========  ==========  ===========================================================================
+S0         15          fails at cycle 42,902: S1 flow 4 reads ``41`` (class 2, no token), expected ``39``
+S1         15          passes
+S2         15          passes
+S0 to S2   0 to 14     fail in the starvation cases, as before (flow 0 at cycles 57,537, 51,066, 62,528)
+=========  ==========  ===========================================================================
+
+A scratch copy of the bench with six rounds showed the swapped S1 flows in five rounds and, in the
+sixth, S1 flow 0 left on B2's link from the round before. Of three single rounds started at other
+points, one missed it, presumably because the token freed in the one cycle of five in which flow 15
+had no claim out. Both rounds of the bench catch it.
+
+Flow 15 of S1 and S2 still survives, and we found no check that the interface supports. Both
+satellites are link 1 on their higher backbone, so every flow that can meet flow 15's promotion
+claim in one cycle wins it anyway, S0's flows by satellite order and the satellite's own flows by
+flow number. A late claim therefore moves flow 15 up, and frees its lower token, up to four cycles
+later with the same winner. The lower count that the extra claim reduces is read only by waiting
+flows that hold no token. In S1 such a flow exists only while B2 is full of S1's own tokens, when
+flow 15 makes no extra claim. In S2 every waiting flow is held back alike, and S1 takes B2's token
+either way. The difference shows only within those few cycles, in when a route changes or in a
+``TOKENS`` read that happens to land there. The interface gives no cycle count for the token
+exchange, so a check on them would test the RTL's timing rather than the token rules. The
+short-window mismatch above remains the other way in, but the flow must lose and regain activity
+within the claim's four cycles and then keep it, and a flow whose class changes waits for its last
+packet to retire before it sends again, which we expect to end its activity within a window. That
+case was not built.
+
+The unchanged RTL passes all twelve runs (``signoff run --only design,bench``, 373 s for the bench
+with its build). ``signoff run --only lock,design,bench,mutants,coverage -j 4`` on the new bench
+then passed every check: 30 of 30 drawn mutants caught and 18 of 20 in control logic (the
+survivors are ``noc_regs`` line 202 and ``noc_backbone`` line 343, as before), 99.2% of lines and
+98.2% of branches, with 719 s for the bench and 1,233 s for the mutants, beside a routing run.

@@ -1302,6 +1302,7 @@ module honiton_noc_tb;
       for (int b = 0; b < BACKBONES; b++) expect_tokens(b, 1, 0, 0, "every token free between phases");
     end
     denied_flow_promotion();
+    lower_holder_promotion();
 
     // S1 below B0, which one S0 flow fills
     set_token_registers(512, 2, 32'h0F_0101);
@@ -1363,6 +1364,54 @@ module honiton_noc_tb;
       for (int p = 0; p < PORTS; p++) gen_on[p] = 0;
       wait_settled();
       for (int b = 0; b < BACKBONES; b++) expect_tokens(b, 1, 0, 0, "every token free between rounds");
+    end
+  endtask
+
+  // S0 flow 15 on B1 and S1 flow 4 on B2 both wait for B0's one token, which S0 flow 0 holds,
+  // while B1 keeps a free token. S0 flow 0 stops in the window in which S1 flow 0 starts, so both
+  // waiting flows see the token free in the same cycle, and S0 flow 15 must take it. Had S1 flow 4
+  // taken it first, its released B2 token would go to S1 flow 0 before S0 flow 15 evicted it.
+  // The second round stops S0 flow 0 a window later, so that the release falls at another point.
+  task automatic lower_holder_promotion();
+    set_token_registers(512, 4, 32'h01_0201);
+    token_flow(0, 1, 0);
+    find_window_end(0, 0, "S0 flow 0 on B0");
+
+    for (int round = 0; round < 2; round++) begin
+      note($sformatf("round %0d: S0 flow 15 on B1 and S1 flow 4 on B2 wait for B0", round));
+      wait_change_point();
+      token_flow(0, 1, 0);
+      token_flow(3, 1, 0);
+      gen_flows[3] = 8'h08;
+      token_flow(5, 1, 0);
+      wait_settled();
+      expect_flow(0, 0, ON_HIGHER, "S0 flow 0 on B0");
+      expect_flow(3, 3, ON_LOWER, "S0 flow 15 below S0 flow 0");
+      expect_flow(5, 0, ON_LOWER, "S1 flow 4 below S0 flow 0");
+      expect_tokens(1, 1, 1, 0, "B1 with one of its two tokens held");
+      repeat (round) begin
+        wait_change_point();
+        wait_settled();
+      end
+
+      note($sformatf("round %0d: S0 flow 0 stops as S1 flow 0 starts", round));
+      wait_change_point();
+      token_flow(0, 0, 0);
+      token_flow(4, 1, 0);
+      wait_settled();
+      expect_flow(3, 3, ON_HIGHER, "S0 flow 15 once S0 flow 0 released B0");
+      expect_flow(5, 0, ON_LOWER, "S1 flow 4, which lost B0 to S0 flow 15");
+      expect_flow(4, 0, WAITING_HIGHER, "S1 flow 0 with B0 and B2 full");
+      expect_tokens(0, 0, 1, 0, "B0 held by S0 flow 15");
+      expect_tokens(1, 2, 0, 0, "B1 released by S0 flow 15");
+      expect_tokens(2, 0, 1, 0, "B2 held by S1 flow 4");
+
+      wait_change_point();
+      for (int p = 0; p < PORTS; p++) gen_on[p] = 0;
+      wait_settled();
+      expect_tokens(0, 1, 0, 0, "B0 free between rounds");
+      expect_tokens(1, 2, 0, 0, "B1 free between rounds");
+      expect_tokens(2, 1, 0, 0, "B2 free between rounds");
     end
   endtask
 

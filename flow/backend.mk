@@ -85,6 +85,15 @@ pin-trial: $(FLOW_DIR)/3_place.odb | $(FLOW_LIBS)
 	python3 scripts/congestion_picture.py $(FLOW_DIR)/pin_trial/A_guides.txt $(FLOW_DIR)/pin_trial/B_guides.txt \
 	  runs/pin_trial.png
 
+# Revision B on the final database: group 0's pins in the north third with their port cells and
+# repeaters, repair on global-route parasitics and an incremental global route, then the timing of
+# scan shift on its global routes
+.PHONY: revision-b
+revision-b: $(FLOW_DIR)/6_final.odb | $(FLOW_LIBS)
+	$(call back_run,eco/revision_b.tcl,revision_b)
+	REVISION_B_MODE=shift $(call back_run,eco/revision_b_timing.tcl,revision_b_shift)
+	@cat $(FLOW_DIR)/reports/revision_b_summary.rpt $(FLOW_DIR)/reports/revision_b_shift_summary.rpt
+
 # Hand-off views: GDS, abstract LEF, netlist, SPEF, constraints by mode, and Liberty at SS and FF,
 # each corner's model written in a session of its own
 .PHONY: handoff

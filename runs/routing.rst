@@ -196,19 +196,43 @@ third of the way through the first pass:
 Three more runs on run 11's databases, each with 4 to 6 threads beside other work and stopped in the
 first pass, narrowed this down:
 
-=========================================================  ==========  ===========================
-Database and session                                       At 20%      At 30%
-=========================================================  ==========  ===========================
-``5_route.odb`` unchanged, router alone                    0           142
-``5_route.odb`` extracted first, as in the ECO             0 (at 10%)  not reached (stopped)
-ECO database written after repair, router in a new session 0           934,810
-=========================================================  ==========  ===========================
+==========================================================  ==========  ===========================
+Database and session                                        At 20%      At 30%
+==========================================================  ==========  ===========================
+``5_route.odb`` unchanged, router alone                     0           142
+``5_route.odb`` extracted first, as in the ECO              0 (at 10%)  not reached (stopped)
+ECO database written after repair, router in a new session  0           934,810
+==========================================================  ==========  ===========================
 
 So the router takes the routed database as it stands, and neither extraction nor the session is the
 cause. The markers come with the ECO's edits, in the part of the die that the pass reaches between
 20% and 30%, and in the same number whatever the guides. Eight delay cells cannot account for them
 alone. The next step is a run with all markers written out at the end of that pass, to see where
 they lie. That run was not made, and the incremental-route ECO was replaced (see run 12).
+
+The cause was later found in the databases themselves, without routing. Extraction rewrites the
+wire of every net in the session's database, and run 11's ECO extracted before it repaired and wrote
+its database from the same session. On run 11's ``5_route.odb``, ``extract_parasitics`` took the
+encoded wires of the 64,110 routed nets from 3,106,688 entries to 581,178, and their summed length to
+less than half (``_01511_``, a port register's data net, from 45 entries to 9). The ECO's database
+holds 581,128 entries, the same less the 8 nets whose wires it destroyed, so every routed net reached
+the router in that form. The three markers that the stopped run printed lie on nets the ECO never
+touched: ``_01511_`` and two scan enable nets, ``net3083`` and ``net2979``, near the west edge. The
+run with extraction first was stopped at 10%, before the pass reached the part of the die where the
+markers appear, so it did not rule extraction out. The same ECO also left its 8 delay cells without
+``VDD`` and ``VSS`` until after routing, because ``global_connect`` ran only then.
+
+============================================  ===========  =============  ================
+Database                                      Routed nets  Wire entries   Delay cells' VDD
+============================================  ===========  =============  ================
+``5_route.odb`` of run 11                     64,110       3,106,688
+``5_route.odb`` after ``extract_parasitics``  64,110       581,178
+ECO database of run 11                        64,102       581,128        not connected
+============================================  ===========  =============  ================
+
+An ECO that routes must therefore write its database from a session that never extracted, and
+connect the supplies of its new cells before routing. The revision B ECO does both (Revision B ECO
+to global route).
 
 Run 12
 ------
@@ -219,17 +243,17 @@ hand, since run 11 read up to 341 ps on extracted wires after repair with 10%. I
 an x1 flop's output spread over 78 um (``u_rsp_dist.entry0_flit[97]``) and inverters driving SRAM
 data pins 80 um away.
 
-=================================  ================  ================
-Global route                       Run 11            Run 12
-=================================  ================  ================
-slew repair                        31 nets, 59 buf.  190 nets, 382 buf.
-setup SS before repair (ps)        -37.0 / -4,264    -35.9 / -4,249
-hold FF before repair (ps)         -11.5 / -17.4     -2.9 / -7.7
-setup SS after repair (ps)         +29.9 / 0         +30.3 / 0
-hold FF after repair (ps)          +9.7 / 0          +10.8 / 0
-overflow                           0                 0
-standard cells                     61,377 (386 SLVT) 61,613 (381 SLVT)
-=================================  ================  ================
+=================================  ===================  ===================
+Global route                       Run 11               Run 12
+=================================  ===================  ===================
+slew repair                        31 nets, 59 buf.     190 nets, 382 buf.
+setup SS before repair (ps)        -37.0 / -4,264       -35.9 / -4,249
+hold FF before repair (ps)         -11.5 / -17.4        -2.9 / -7.7
+setup SS after repair (ps)         +29.9 / 0            +30.3 / 0
+hold FF after repair (ps)          +9.7 / 0             +10.8 / 0
+overflow                           0                    0
+standard cells                     61,377 (386 SLVT)    61,613 (381 SLVT)
+=================================  ===================  ===================
 
 The detailed router converged to no marker in seven passes (21,879, 2,368, 1,599, 26, 3, 3, 0) in
 1 h 55 min, with 22.4 GB at its peak, 477,357 um of wire and 690,208 vias.
@@ -278,3 +302,46 @@ writes its list of swaps, and ``eco_apply.tcl`` makes them on ``5_route.odb`` as
 
 The swaps cannot mend a hold miss or a net that needs a buffer, and a change of cell size or any
 new cell still needs routing again, which stays open (see "ECO on run 11").
+
+Run 13
+------
+
+Run 13 adds a buffer at every port (Placement runs) and changes nothing in the routing scripts.
+Global route overflowed nowhere and repaired about as much as run 12's:
+
+=================================  ==================  ==================
+Global route                       Run 12              Run 13
+=================================  ==================  ==================
+slew repair                        190 nets, 382 buf.  183 nets, 382 buf.
+setup SS before repair (ps)        -35.9 / -4,249      -46.2 / -5,120
+hold FF before repair (ps)         -2.9 / -7.7         -0.3 / -0.6
+setup SS after repair (ps)         +30.3 / 0           +27.4 / 0
+hold FF after repair (ps)          +10.8 / 0           +11.3 / 0
+overflow                           0                   0
+standard cells                     61,613 (381 SLVT)   62,930 (407 SLVT)
+=================================  ==================  ==================
+
+The detailed router converged to no marker in seven passes (15,123, 2,177, 1,493, 48, 1, 1, 0) in
+1 h 57 min, with 22.2 GB at its peak, 488,009 um of wire and 705,967 vias. On extracted wires one
+endpoint missed setup, the fabric status read from ``g_satellite[0]`` through the status
+multiplexer into the register port's holding register, and two pins broke the slew limit::
+
+    g_satellite[0].u_satellite.status_flow[1]$_DFFE_PP_/CLK
+    u_regs.u_cdc.status_holding[7]$_DFFE_PP_/D                     -4.5   slack (VIOLATED)
+    _66679_/Y                             320.00  337.93  -17.93 (VIOLATED)
+
+The ECO swapped 17 cells on that path and the two slew drivers to SLVT, and put none back for
+hold:
+
+====================  ==================  ==================
+Check (extracted)     Routed              After the ECO
+====================  ==================  ==================
+setup SS              -4.5 / -4.5         +10.5 / 0
+hold FF               +1.6 / 0            +1.6 / 0
+slew pins over 320    2                   0
+SLVT cells            407 (0.6%)          426 (0.7%)
+====================  ==================  ==================
+
+The worst hold path is again an SRAM's input, the read address of ``g_backbone[2]``'s link 0 high
+SRAM, at +1.6 ps. After global route the worst hold slack was +11.3 ps, with the flow's 12 ps margin, and the
+extracted wires took almost all of that, so this is the figure to watch in a later change.

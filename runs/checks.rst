@@ -102,3 +102,14 @@ On run 12's final database, made from the ECO's, all five pass again: every cont
 after each reset, all 16 chains shift with the expected polarity (``scan_shift: PASS``), 401 of
 62,393 cells SLVT (0.64%), 51.29% utilization, and every port register within the bound (worst
 +22.1 ps at SS, clock skew 49.9 ps at SS, SRAMs +11.3 to +30.4 ps from the mean).
+
+On run 13, at the end of ``make signoff`` on the clean checkout, all five pass on the final
+database: every control output known after each reset (807 ``clk`` and 95 ``cfg_clk`` edges),
+all 16 chains shift with the expected polarity (``scan_shift: PASS``), 426 of 63,710 cells SLVT
+(0.67%), 51.58% utilization, and every port register within the bound (worst +24.0 ps at SS,
+clock skew 48.7 ps at SS, SRAMs +6.8 to +27.0 ps from the mean).
+
+The port buffer check in ``flow/place.tcl``, which stops placement when a port still meets
+anything but one buffer, was seen to fail while the script was written. Its first version read the
+port's net from before ``insert_buffer``, which had moved the port to a new net, and placement
+stopped with ``place: no buffer at port test_mode``.

@@ -170,7 +170,7 @@ Run 13: port buffers
 --------------------
 
 Run 13 puts a ``BUFx2_ASAP7_75t_L`` at every signal port before the placement's repair
-(Placement runs), so its tree is built on 2,350 more cells than run 12's, with the same scripts.
+(Placement runs), so its tree is built on 2,342 more cells than run 12's, with the same scripts.
 The buffers sit at the pins and add one buffer's delay to each input path, and the tree's hold
 repair needed 252 fewer cells. ``make clock-report`` on the tree's database reads:
 
@@ -186,8 +186,10 @@ setup SS before repair (ps)         -174.8          -164.9
 hold FF before repair (ps)          -42.1           -39.1
 hold cells                          5,310           5,058
 setup / hold after repair (ps)      +10.3 / +7.6    +7.3 / +9.7
-standard cells                      60,078          62,176
+standard cells                      60,078          62,168
 ==================================  ==============  ==============
 
-A clean checkout of the same commit, built with ``make signoff`` in an empty build folder, gave a
-tree database identical byte for byte to this one, as were its synthesis netlist and scan chains.
+Run 13 was built by ``make signoff`` from a clean checkout in an empty build folder. The first
+version of its placement script (which also buffered eight unused inputs) was built twice, once
+stage by stage and once from a clean checkout, and the two gave tree databases identical byte for
+byte, as were their synthesis netlists and scan chains.

@@ -153,18 +153,18 @@ Run 13: a buffer at every port
 This version of sign-off checks that every switching port meets a buffer or pad before any logic,
 and run 12 failed it on 156 ports (``cfg_ack``, ``cfg_addr[2]`` and others). ``flow/place.tcl``
 now runs ``buffer_ports`` on inputs and outputs before the first repair. It skips inputs that the
-session holds by case analysis (``test_mode``), inputs without a load and outputs driven by a tie
-cell, so the script then gives every port that still meets anything but one buffer a buffer of its
-own with ``insert_buffer``, and stops if one is left::
+session holds by case analysis (``test_mode``) and outputs driven by a tie cell, so the script then
+gives every port that still meets anything but one buffer a buffer of its own with
+``insert_buffer``, and stops if one is left::
 
     [INFO RSZ-0027] Inserted 1742 BUFx2_ASAP7_75t_L input buffers.
     [INFO RSZ-0028] Inserted 591 BUFx2_ASAP7_75t_L output buffers.
-    place: 15 ports buffered by insert_buffer
+    place: 7 ports buffered by insert_buffer
 
-The fifteen are ``test_mode``, the six tied-low bits of ``cfg_rdata`` (24, 25, 26, 28, 29 and 31),
-which share one buffer after their tie cell, and the eight unused bits 24 to 31 of ``cfg_wdata``.
-The buffers on those eight drive nothing and serve no function. The loop should skip ports
-without a load, but that changes the placement, so it waits for the next full run. The clock ports
-are left to the tree. Placed timing in func stayed at -5.4 ps (TNS -73.1 ps), and the flow's own figure with ``scan_en`` free went from -8.6 to -16.5 ps (TNS -647.6 ps), on
-55,524 cells and 8,090 um2. On the tree's database every port meets a buffer, which the hold
-repair sometimes extends with a delay cell at the pin.
+Those are ``test_mode`` and the six tied-low bits of ``cfg_rdata`` (24, 25, 26, 28, 29 and 31),
+each of which now has a tie cell and a buffer of its own. A first version also buffered the eight
+unused bits 24 to 31 of ``cfg_wdata``, whose buffers drove nothing, and was stopped at global
+route. The clock ports are left to the tree. Placed timing in func stayed at -5.4 ps (TNS -73.1 ps),
+and the flow's own figure with ``scan_en`` free went from -8.6 to -16.5 ps (TNS -647.6 ps), on
+55,516 cells and 8,089 um2. On the tree's database every port meets a buffer, which the hold repair
+sometimes extends with a delay cell at the pin.

@@ -46,6 +46,17 @@ B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7
 12    fill, extraction, stream                routed, GDS      +9.2        0           +2.1              0      61,613 cells
 12    whole sign-off run; routing, DRC, LVS   all but port     +9.2        0           +2.1              0      DRC, LVS pass
       again on the mended database            buffers
+13    a buffer at every port                  placed           -5.4        -73.1                                8,089 um2
+                                                               flow -16.5  flow -648
+13    clock tree                              clock tree       +7.3        0           +9.7                     62,168 cells
+13    global route                            global route     +27.4       0           +11.3   0                62,930 cells
+13    detailed route, extracted               routed           -4.5        -4.5        +1.6              0      62,930 cells
+13    ECO: 19 cells swapped to SLVT           routed           +10.5       0           +1.6              0      62,930 cells
+13    fill, extraction, stream                routed, GDS      +10.5       0           +1.6              0      62,930 cells
+13    whole sign-off run from a clean         SIGNOFF PASS     +10.5       0           +1.6              0      DRC, LVS pass
+      checkout (``make signoff``)
+12    revision B ECO to global route          global route     +31.1       0           +10.8   0                62,531 cells
+13    revision B ECO to global route          global route     +27.4       0           +11.3   0                63,786 cells
 ====  ======================================  ===============  ==========  ==========  ======  ========  =====  ===============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and
@@ -64,6 +75,10 @@ Run 12 starts again from the same placed database, with each SRAM on a clock buf
 more slew margin at global route (Clock tree runs, Routing runs). Its final database is made
 from the ECO's, which swaps cells to SLVT on the routed database without routing again.
 
+Run 13 buffers every port at placement and was built by ``make signoff`` from a clean checkout
+of commit ``33d73c9`` in an empty build folder, from synthesis to the whole sign-off run and the
+project's checks, on 8 threads.
+
 Runs B1 to B5 are the back end, on its own copy of run 9's placed database in ``build/flow-back/``,
 so they precede the satellite change of run 10. Their hold column is at the fast corner, and B5's
 slack comes from the flow's own extraction, not from sign-off. ``routed_b5.png`` beside this file
@@ -73,5 +88,5 @@ column).
 The records beside this file are Synthesis runs (runs 1 and 2, cell counts), Floorplan derivation
 (the outline, pins and SRAM tiles), Placement runs (runs 3 to 10 and the failing paths), Flow checks
 on bad inputs, Clock tree runs (runs B1 to B3, 11 and later), Routing runs (runs B4, B5, 11 and
-later), Revision B pin trial, Token protocol models (the Murphi models), Verification runs (bench,
-coverage and mutants) and Sign-off runs.
+later), Revision B pin trial, Revision B ECO to global route, Token protocol models (the Murphi
+models), Verification runs (bench, coverage and mutants) and Sign-off runs.

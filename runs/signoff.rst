@@ -107,7 +107,7 @@ hold slack, FF            -3.7 ps (3 endpoints)       +2.1 ps
 slew over 320 ps, SS      7 pins, worst 341 ps        0, worst 317.2 ps
 clock slew at TT          98.0 ps (76 pins over 60)   25.4 ps
 clock skew                77.5 ps                     49.9 ps
-port register off mean   37.4 ps (bound 58.8)        22.1 ps
+port register off mean    37.4 ps (bound 58.8)        22.1 ps
 static drop, VDD          1.92%                       1.92%
 power, ``workload``       92.0 mW                     92.1 mW
 wire length               476,270 um                  477,357 um
@@ -134,3 +134,46 @@ on 52 of the 260 windows with 23,137 markers in the 16 rules that stock blocks b
 metal traced to every pin. A whole run on the mended database has not been made, so the block's
 verdict still rests on the two runs together. On them, every check passes but ``electrical``
 (``port_buffers``), which is pending.
+
+Run 13
+------
+
+``make signoff`` ran as one command on a clean checkout of commit ``33d73c9`` with an empty build
+folder. It built run 13 from synthesis to GDS and the hand-off views in 2 h 53 min, and the whole
+``signoff run signoff/honiton_noc.toml --record`` then took 80 minutes with 8 cores and ended::
+
+    SIGNOFF PASS honiton_noc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+    faults, record
+
+The pending list was empty. ``electrical`` now finds every port behind a buffer
+(``port_buffers``: 0 ports meet logic with no buffer or pad between), and every other check that
+passed on run 12 passes again on one database. ``lock`` had nothing to compare, because the clean
+checkout lay outside the project's folder, where the locked limits are not found. The same limits
+file passed ``lock`` in the bench run on commit ``01a071a`` (Verification runs).
+
+========================  ==========================  ==========================
+Figure                    Run 12                      Run 13
+========================  ==========================  ==========================
+setup slack, SS           +9.2 ps                     +10.5 ps
+hold slack, FF            +2.1 ps                     +1.6 ps
+slew, worst at SS         317.2 ps                    318.7 ps (limit 320)
+ports without a buffer    156                         0
+clock slew at TT          25.4 ps                     25.4 ps
+clock skew                49.9 ps                     48.7 ps
+port register off mean    22.1 ps (bound 58.8)        24.0 ps (bound 58.8) in func
+static drop, VDD          1.92%                       1.92%
+power, ``workload``       92.1 mW                     92.5 mW
+wire length               477,357 um                  488,009 um
+utilization               51.29%                      52.12%
+========================  ==========================  ==========================
+
+The worst setup path is the link flit of ``g_satellite[2]`` into ``bb_link_flit[675]``, and the
+worst hold path the read address of ``g_backbone[2]``'s link 0 high SRAM at FF, the same that the
+flow's own extraction showed. The worst slew, 318.7 ps on ``bb_link_flit[413]``'s data pin, is
+1.3 ps inside the limit.
+
+The notes match run 12's: DRC ran the deck on 52 of the 260 windows with 23,634 markers in the 16
+rules that stock blocks break too, LVS traced the metal to the pins, ``rtl`` rests on random cycles
+for 18 compare points, ``equiv`` and ``rtl`` compare with ``scan_en`` and ``test_mode`` at 0, and
+the power and drop figures rest on the SRAM's typical view. ``record`` wrote the run's 18 figures to
+``signoff.csv``.

@@ -50,8 +50,8 @@ Clocks
 ------
 
 ``clk`` (850 MHz) and ``cfg_clk`` (100 MHz) enter on the south edge. ``clk`` is buffered by a
-trunk up the centre column and an H-tree, with a mean insertion delay of about 330 ps at SS and
-190 ps at FF to the registers. The SRAMs hang on the register tree. The two clocks are
+trunk up the centre column and an H-tree, with a mean insertion delay of 291 ps at SS and
+174 ps at FF to the registers on run 13. The SRAMs hang on the register tree. The two clocks are
 asynchronous, and every crossing between them inside the block has a synchronizer. The timing
 models carry the latency, so the top level balances its own registers against them.
 

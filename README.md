@@ -58,7 +58,7 @@ The tools are those of the machine: Yosys with read_slang, OpenROAD, Verilator, 
 |---|---|
 | `make test` | The test command that CI runs: `signoff run signoff/honiton_noc.toml --only lock,design,bench,mutants,coverage` |
 | `make ci` | Everything CI runs: the test command, the flow through global placement with its constraint, macro and supply checks, the early sign-off on the placed database, and the floorplan check (about 24 minutes) |
-| `make signoff` | Every result from the sources: the flow to GDS, the hand-off views, the whole sign-off run with `--record`, and the project's checks on the final database (about 4 hours on 8 threads) |
+| `make signoff` | Every result from the sources: the flow to GDS, the hand-off views, the whole sign-off run with `--record`, and the project's checks on the final database (4 h 20 min on 8 threads for run 13) |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `final` | The flow stage by stage, each saving a database in `build/flow/` and rerunning when its inputs change by content |
 | `make eco` | The timing ECO on the routed database: SLVT swaps on extracted wires, no new routing |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/handoff/` |

@@ -144,12 +144,61 @@ short on 166 endpoints, and setup repair closed it with 111 resized instances (7
 swaps) and 4 buffers. In the second round the router rerouted 266 of the 526 changed nets, without
 overflow.
 
+Detailed route
+--------------
+
+``eco/revision_b_route.tcl`` takes ``revision_b.odb`` on in two sessions. The first
+(``REVISION_B_STEP=route``, the default) opens it with the revision B constraints, runs
+``global_connect`` and the detailed router with the flow's options and routing layers, checks
+antennas and writes ``revision_b_route.odb``. It records each net's encoded wire before and after,
+so that unchanged nets that lost or changed their wires are counted, and it never extracts. The
+second (``REVISION_B_STEP=finish``) fills the rows as ``flow/finish.tcl`` does, writes
+``revision_b_final.odb``, extracts and times the functional mode, setup at SS and hold at FF.
+
+The database has 2,314 nets with two or more pins and no wires, not 1,458. The other 856 are the
+nets of the added cells (656 repeaters and 200 repair buffers), which revision A never had. The
+64,204 nets with wires hold 6,974,888 wire entries.
+
+The first session was run by hand on run 13's final result (``FLOW_DIR`` on a folder that holds
+it, 8 threads, beside a sign-off run), and was stopped after 74 minutes as pass 2 began. Pin access
+took 5.4 min and track assignment 0.5 min, as in the full route of revision A. By its sources, the
+router keeps the wires of routed nets in its first three passes and routes only the others. Each
+of those passes still cost as much as a pass of the full route.
+
+==============================  ======================  ==========================
+Figure                          Revision A, full route  Revision B, ECO route
+==============================  ======================  ==========================
+pass 0 markers, time            22,807, 29.1 min        16,554, 33.0 min
+pass 1 markers, time            2,559, 43.8 min         2,007, 32.9 min
+markers at the end              0 (7 passes, 1 h 57)    not reached
+wire length (um)                488,009                 476,219 before, 613,647
+vias                            705,967                 692,151 before, 756,824
+peak memory                     22.2 GB                 24.0 GB
+==============================  ======================  ==========================
+
+The ECO figures after pass 1 are the router's own. Those before it are revision A's wires without
+the 1,458 destroyed nets, summed from a DEF of ``revision_b.odb``. The 2,314 new routes thus add
+about 137,000 um and 65,000 vias, most of it on M5 to M7 (M5 115,505 um and M7 32,867 um, against
+61,559 and 6,093 um after revision A's first pass). Shorts and end-of-line keep-outs made up most of
+pass 0's markers (7,103 and 4,140), and after pass 1 84 M1 spacing markers remained exactly as in
+pass 0. M1 carries no routing here, so these lie between pins or patches that the router does not
+move::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    Metal Spacing       84    360      0    160      0     29      0      7      0      1      0
+    Short                0    244     10    135      2    123      1     44      0      6      0
+
+The second session, the antenna check, the count of unchanged nets whose wires changed, and
+extraction and timing on extracted wires were not run, since the route wrote no database. A router
+run on revision A's unchanged routed database, for comparison, was not made either.
+
 Still open
 ----------
 
-* Detailed routing of the changed nets was not run, nor extraction and timing on extracted wires.
-  The detailed router must start from ``revision_b.odb`` as written, with no extraction in the same
-  session (Routing runs, "ECO on run 11"). Fill is placed again after routing.
+* The detailed route must run to the end, which will take about two hours on 8 threads, and then
+  the second session of ``eco/revision_b_route.tcl``. Its figures for timing on extracted wires,
+  slew and capacitance, final markers and unchanged nets whose wires changed are still missing. The
+  84 M1 spacing markers must be located before then.
 * Sign-off of revision B needs its own configuration: the functional mode on
   ``constraints/func_rev_b.sdc``, tighter east port budgets (0.645 ns out, 0.590 ns in), and a
   ``[frozen]`` table against revision A's final database that keeps ports, logic, the clock tree and

@@ -57,6 +57,8 @@ B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7
       checkout (``make signoff``)
 12    revision B ECO to global route          global route     +31.1       0           +10.8   0                62,531 cells
 13    revision B ECO to global route          global route     +27.4       0           +11.3   0                63,786 cells
+13    revision B detailed route               stopped after                                              2,007  63,786 cells
+                                              two passes
 ====  ======================================  ===============  ==========  ==========  ======  ========  =====  ===============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and

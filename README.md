@@ -42,7 +42,7 @@ Closed: the specification, the review table, the Murphi models of the token prot
 
 Open:
 
-* Revision B, the change order, is a script on revision A's final database (`make revision-b`) that stops after an incremental global route. On run 13's final database it moves group 0's 656 pins north with their port cells and a repeater each, changes 2.52% of the standard cells, and meets setup (+27.4 ps) and hold (+11.3 ps) at the revised budgets on global-route parasitics without overflow ([Revision B ECO to global route](runs/revision_b.rst)). A first detailed route from its database rerouted every net rather than only the changed ones and was stopped. Extraction, sign-off with its own configuration and `[frozen]` table, and equivalence of revision B have not been run.
+* Revision B, the change order, is a script on revision A's final database (`make revision-b`) that stops after an incremental global route. On run 13's final database it moves group 0's 656 pins north with their port cells and a repeater each, changes 2.52% of the standard cells, and meets setup (+27.4 ps) and hold (+11.3 ps) at the revised budgets on global-route parasitics without overflow ([Revision B ECO to global route](runs/revision_b.rst)). A first detailed route of its database (`eco/revision_b_route.tcl`) kept the routed nets' wires but took as long a pass as a full route, and was stopped after two passes with 2,007 markers; 84 M1 spacing markers that it cannot move remain to be located. Extraction, sign-off with its own configuration and `[frozen]` table, and equivalence of revision B have not been run.
 * The timing ECO of revision A only swaps threshold voltages. The 934,810 router markers of run 11's resizing ECO were traced to extraction, which rewrites every wire in the session's database, so an ECO that routes must write its database from a session that never extracted ([Routing runs](runs/routing.rst)).
 * Hold at FF is thin: the worst path, an SRAM read address, has +1.6 ps at FF on extracted wires after a 12 ps margin at global route.
 * Two mutants survive in control logic (regs line 202, backbone line 343), both out of reach, and the line 451 mutant survives for flow 15 of S1 and S2, where no check that the interface supports was found ([Verification runs](runs/verification.rst)).

@@ -29,7 +29,7 @@ S0, S1 or S2 only. Up to commit ``3f7de8e`` these mutants survived, within the b
 * ``noc_satellite`` line 341, two mutants of the head-sent decode (``send[link] && send_head[link]`` stuck at 1, the flow compare stuck at 0).
 * ``noc_satellite`` line 649, bit 0 of a drain record stuck at 0.
 * ``noc_satellite`` line 285, one partition bit inverted in the zero test of the credit load. It changes the result only for a size of 64, which a legal partition write never gives.
-* ``noc_regs`` line 202, ``!move_active`` stuck at 1 in the committed set's clock-gate enable. It matters only when a synchronizer resolves a cycle late, which a zero-delay simulation never does, and the interface leaves a commit that meets a configuration reset free to land or not.
+* ``noc_regs`` line 202, ``!move_active`` stuck at 1 in the committed set's clock-gate enable. It matters only when a configuration reset meets a move that the fabric has not yet loaded, and at 850 and 100 MHz the fabric has always loaded it by then (see "Late synchronizers" below).
 * ``noc_backbone`` line 343, the grant to a claim from a flow that already holds the token. The Murphi models show that such a claim never arrives once releases leave ahead of claims, so no test can reach it.
 
 The bench then gained checks in two runs, without a new run. ``drain`` makes a second pass in which
@@ -156,3 +156,37 @@ with its build). ``signoff run --only lock,design,bench,mutants,coverage -j 4`` 
 then passed every check: 30 of 30 drawn mutants caught and 18 of 20 in control logic (the
 survivors are ``noc_regs`` line 202 and ``noc_backbone`` line 343, as before), 99.2% of lines and
 98.2% of branches, with 719 s for the bench and 1,233 s for the mutants, beside a routing run.
+
+Late synchronizers
+------------------
+
+In a zero-delay simulation every ``noc_sync`` resolves on its second edge. ``tb/late_sync.sv`` is
+bound into each ``noc_sync`` and, with ``+late_sync``, holds the output at its old value for one
+more edge on about half of the transitions, drawn per transition from the run's seed.
+``make late-sync`` (``scripts/late_sync.sh``) builds the bench with it and runs all twelve runs.
+Sign-off's design check refuses a bind into the design (``bench/inside``), so the mode is not one of
+sign-off's runs, and a flattened netlist has no ``noc_sync``, so gate-level and mutant runs never see
+it.
+
+On the bench of this commit eleven runs pass at the default seed and ``drain`` fails::
+
+    late_sync: drain: BENCH ERROR [drain] cycle 10266: flow whose last packet is held in its old
+    queue: FLOW of port 8 flow 2 reads 25 = active higher-token higher-link class 1, expected a5 =
+    active higher-token higher-link class 1 draining
+
+This is the bench's schedule, not the design. With a late acknowledge the roughly 19 status reads
+of a phase take longer, the controller stall starts 58 cycles before the window's end instead of
+150, and the flow's last packet retires before the route change, so ``FLOW`` correctly reads it as
+not draining. ``reclaim`` also failed at seed 3 in a hand run, where a window end estimated 32
+cycles late let a stopped flow reach its threshold once more. ``fabric_reset``, ``config_reset``,
+``config`` and ``errors`` passed at seeds 1 to 30. Both misses stay listed until the bench's window
+timing has more slack.
+
+The ``noc_regs`` line 202 mutant, applied by hand to a copy of the RTL, was not caught with or
+without the mode. No bench run asserts the configuration reset while a move request is out. A
+scratch test that did so 59 times found that the fabric had already loaded the committed set 3.5
+to 5.9 ns after the request rose, within one ``cfg_clk`` period, so the mutant loaded the same
+values. It changed the loaded values only with ``clk`` at 6 ns, or at 2.5 or 4 ns with late
+synchronizers, that is at or below the four-to-one clock ratio that the crossing relies on. No
+test at 850 and 100 MHz reaches it. Sign-off's mutants and coverage checks were not run for this.
+

@@ -1,14 +1,19 @@
 # Project checks on the RTL and the placed design, included from the top Makefile
 
 FLOW_DIR ?= build/flow
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 # The placed database by default; make signoff gives the final one
 CHECK_ODB ?= $(FLOW_DIR)/3_place.odb
 
-.PHONY: reset-xcheck scan-shift slvt-share utilization
+.PHONY: reset-xcheck scan-shift slvt-share utilization late-sync
 
 reset-xcheck:
 	scripts/reset_xcheck.sh
+
+# Every bench run with each synchronizer resolving a cycle late at random, outside sign-off, whose
+# design check refuses a bind into the design
+late-sync:
+	scripts/late_sync.sh
 
 scan-shift: $(CHECK_ODB)
 	scripts/scan_shift.sh -odb $(CHECK_ODB) -chains $(FLOW_DIR)/3_1_scan_chains.txt -out $(CHECKS_DIR)/scan_shift
@@ -22,4 +27,23 @@ slvt-share: $(CHECK_ODB)
 utilization: $(CHECK_ODB)
 	@mkdir -p $(CHECKS_DIR)
 	cp $< $(CHECKS_DIR)/utilization.odb
-	scripts/utilization.tcl $(CHECKS_DIR)/utilization.odb -stage $(if $(findstring 6_final,$(CHECK_ODB)),final,place) 2>&1 | grep "^utilization:"; test $${PIPESTATUS[0]} -eq 0
+	scripts/utilization.tcl $(CHECKS_DIR)/utilization.odb -stage $(if $(findstring final,$(CHECK_ODB)),final,place) 2>&1 | grep "^utilization:"; test $${PIPESTATUS[0]} -eq 0
+
+# Both revisions' final databases: the pin map of each, and revision B against what the change order freezes
+REVISION_A_ODB ?= $(FLOW_DIR)/6_final.odb
+REVISION_B_ODB ?= $(FLOW_DIR)/revision_b_final.odb
+PIN_LIST ?= build/handoff/pin_list.csv
+
+.PHONY: pin-list frozen-compare
+
+pin-list: $(REVISION_A_ODB) $(REVISION_B_ODB)
+	@mkdir -p $(dir $(PIN_LIST))
+	scripts/pin_list.py $(REVISION_A_ODB) $(REVISION_B_ODB) $(PIN_LIST) 2>&1 | grep "^pin_list:"; test $${PIPESTATUS[0]} -eq 0
+
+# The flow may replace either database at any time, so the comparison reads copies
+frozen-compare: $(REVISION_A_ODB) $(REVISION_B_ODB)
+	@mkdir -p $(CHECKS_DIR)
+	cp $(REVISION_A_ODB) $(CHECKS_DIR)/frozen_a.odb
+	cp $(REVISION_B_ODB) $(CHECKS_DIR)/frozen_b.odb
+	scripts/frozen_compare.py $(CHECKS_DIR)/frozen_a.odb $(CHECKS_DIR)/frozen_b.odb 2>&1 | grep "^frozen_compare:"; \
+	  test $${PIPESTATUS[0]} -eq 0

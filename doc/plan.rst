@@ -145,20 +145,69 @@ Clocks, resets and modes
      - 10 ns (100 MHz)
      - Register port, asynchronous to ``clk``
 
-In mode ``func`` both clocks run at their own periods. In mode ``shift`` both run at 10 ns, ``test_mode`` is 1, and ``scan_en`` is left free so that it is timed.
+In mode ``func`` both clocks run at their own periods, and ``test_mode`` and ``scan_en`` are held at 0. In mode ``shift`` both run at 10 ns, ``test_mode`` is 1, and ``scan_en`` is left free so that it is timed. Setup is checked at the slow corner and hold at the fast corner (FF, 0.77 V, 0 C), with 35 ps of setup and 8 ps of hold uncertainty on both clocks. The two clocks are asynchronous, so a path from one to the other is bounded by one period of ``clk`` in ``func`` (10 ns in ``shift``) without clock latency, and has no hold check.
 
 Each domain has its own reset, asserted asynchronously and released through ``noc_reset_sync``. Scannable flops use synchronous reset, since ASAP7 has no scan flop with an asynchronous reset. Every ready and valid output, and ``cfg_ack``, is therefore ANDed after its register with the synchronized reset, which asserts asynchronously, so no port completes a transfer on the first edge of a reset. In ``test_mode`` the synchronized reset comes straight from the pin.
 
 The register port keeps three copies of the configuration. Software writes the staged registers. A write to ``COMMIT`` copies them into the committed set, which then moves to the fabric's shadow registers as one whole through a request/acknowledge handshake. A configuration reset returns the staged and committed sets to their reset values and leaves the fabric's copy alone. A fabric reset always loads the committed set, and the fabric's ports accept nothing until it has arrived. Reset-applied fields (partitions, token limits and controller credits) change only at that load, because counters and queue bounds cannot change under traffic.
 
-Scan is full, with one chain set per clock domain and no chain mixing domains: 15 chains on ``clk`` and one on ``cfg_clk``, balanced within each domain. No chain ends on a synchronizer's first stage. Clock gates are explicit ``noc_clock_gate`` instances whose test enable is ``scan_en``. They gate the configuration registers, the fabric's shadow registers, the flow table entries and the flit mark arrays. No register on a port path is behind a clock gate, so the port registers sit on balanced leaves of the tree near its mean arrival.
+Every flop is a scan flop except the four flops of the two reset synchronizers, which need the asynchronous reset. Each clock domain has its own chains and no chain mixes domains. The chains are stitched by location after global placement, and each starts and ends at the south edge near the scan pins. No chain ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Chains
+     - Flops in a chain (run 13)
+   * - ``clk``
+     - 15
+     - 656 or 657, 9,846 in all
+   * - ``cfg_clk``
+     - 1
+     - 556
+
+Clock gates are explicit ``noc_clock_gate`` instances (105 of them) whose test enable is ``scan_en``. They gate the configuration registers, the fabric's shadow registers, the flow table entries and the flit mark arrays. No register on a port path is behind a clock gate, so the port registers sit on balanced leaves of the tree near its mean arrival.
 
 Port budgets
 ------------
 
-In ``func`` the west and east ports have 470 ps outside the block in each direction, and the register port 4 ns. In ``shift`` every port has 4 ns of a 10 ns period. Each input is driven by ``BUFx2_ASAP7_75t_L`` and each output loaded with 5 fF. With 35 ps of setup uncertainty, an input register has 1176.5 - 470 - 35 = 671 ps, less clock skew, to take a flit from its pin, and an output register has the same from its clock to the pin. Every west and east port is therefore registered right at its pin, with no logic on the way but a buffer.
+The budgets are the delays outside the block, in each direction, measured from the mean clock arrival at the registers.
 
-Revision B moves the memory controller farther away: the east request outputs get 645 ps and the response inputs 590 ps. That leaves 496 ps and 551 ps, still enough for a registered port.
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - West (``req*``, ``rsp*``) and east (``mc_*``)
+     - ``clk``
+     - 470 ps
+     - 4 ns
+   * - Register port (``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``)
+     - ``cfg_clk``
+     - 4 ns
+     - 4 ns
+   * - ``scan_in`` and ``scan_out``, bits 0 to 14
+     - ``clk``
+     - 470 ps
+     - 4 ns
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``cfg_clk``
+     - 470 ps
+     - 4 ns
+   * - ``scan_en``
+     - both
+     - held at 0
+     - 4 ns
+   * - ``rst_n``, ``cfg_rst_n``
+     - none
+     - 1 ns to the synchronizer
+     - 5 ns to every reset
+
+Each input is driven by ``BUFx2_ASAP7_75t_L`` and each output loaded with 5 fF. After the 35 ps of setup uncertainty, an input register has 1176.5 - 470 - 35 = 671.5 ps, less clock skew, to take a flit from its pin, and an output register has the same from its clock to the pin. Every west and east port is therefore registered, with no more than a gate or two of load, enable or reset logic between the pin and its register. The flow also puts a ``BUFx2_ASAP7_75t_L`` at every signal port.
+
+Revision B moves the memory controller farther away: the east request outputs get 645 ps and the response inputs 590 ps. That leaves 496.5 ps and 551.5 ps, still enough for a registered port.
 
 Floorplan
 ---------
@@ -167,18 +216,104 @@ The die is a 1.5:1 rectangle, 1.5 times as tall as it is wide, so that west and 
 
 The RTL is frozen as of commit ``d83d036``. Its netlist has 7,703.3 um2 of standard cells after scan insertion, which with the SRAMs gives 229 units of 0.54 by 0.81 um, so the outline is fixed as follows.
 
-==============================  ======================
+==============================  ==============================================
 Core                            123.66 x 185.49 um
 Die                             127.98 x 191.97 um
+Margins                         2.16 um west and east, 3.24 um south and north
 Starting utilization            45.83%
-==============================  ======================
+==============================  ==============================================
 
 The core width stands in ``floorplan(core_width)`` of the flow's settings, so the outline no longer follows the netlist. Later RTL changes need a reason from a report, a review or a failing test.
 
-The west edge is cut into thirds. Group 0 (four request ports and its response channel, 4 x 130 + 136 = 656 pins) takes the south third, group 1 the middle third and group 2 the north third, each in port order. Revision B moves group 0 into the north third in the same bit order with every other pin unmoved. Revision A therefore fills only every other pin slot of the north third, and the north third needs 1,312 slots. A third of a 170 um edge holds about 1,180 M4 tracks and 885 M6 tracks. Pins at two-track spacing give about 1,030 slots on those two layers, so M2 takes the rest at two-track spacing. The west band holds the request port buffers at their pins and each satellite beside its third. Revision B's group 0 nets run about 110 um north along this band, so its vertical tracks on M5 and M7 are partly reserved in revision A by a global-route adjustment that the revision B change removes.
+Run 13 has its pins on the die edge as follows. Every pin is 0.2 um long.
 
-The three backbones sit in a centre column: B0 level with the south third, B1 with the middle third and B2 with the north third. Links S0-B0 and S2-B2 are local, and the other four run about 55 um. Each backbone tile places its two link queues side by side. A queue's two SRAMs face each other across a channel that holds that queue's logic, the left one mirrored (MY) and the right one unmirrored, since every ``fakeregfile_64x64`` pin is on its left edge in M4. The horizontal channels between tiles carry the links and the response buses that fan back west. The root and the response distributor sit in the east band at mid-height beside the east pins. The register port, clock, resets and scan pins are on the south edge, with the register logic behind them.
+.. list-table::
+   :header-rows: 1
 
-The power grid has M1 and M2 rails and straps on M5, M6 and M7, with supply pins on M7 for the top level's M8 and M9. M5 straps cross the SRAMs to meet their M4 supply pins. Signals stay on M1 to M7. The clock enters at the south edge centre and a trunk runs up the centre column. SRAM clock pins are hung on the register tree once it is built.
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Place
+   * - West
+     - ``req0`` to ``req11``, ``rsp0`` to ``rsp2``
+     - 1,968
+     - M4 and M6, every track
+     - One third of the core height for each group
+   * - East
+     - ``mc_req``, ``mc_rsp``
+     - 269
+     - M4 (162) and M6 (107), every other track
+     - Within 20 um of mid-height, 76.0 to 115.9 um
+   * - South
+     - Register port, ``clk``, resets, test and scan
+     - 113
+     - M5, every fourth track
+     - 49.2 to 70.7 um, ``clk`` on the track nearest the centre (64.0 um), the register port west of it and ``rst_n``, ``test_mode``, ``scan_en`` and the scan pins east of it
+   * - Supply
+     - ``VDD``, ``VSS``
+     - 12 each
+     - M7
+     - The M7 straps
 
-The SRAM's Liberty view is typical only, so its timing carries a 10% derate and every figure that rests on it is an estimate.
+The west edge is cut into thirds of the core height, 61.83 um each. Group 0 (four request ports and its response channel, 4 x 130 + 136 = 656 pins) takes the south third, group 1 the middle third and group 2 the north third, each in port order. Revision B moves group 0 into the north third in the same bit order with every other pin unmoved, so the north third must then hold 1,312 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer and spacing
+     - Slots in one third (run 13)
+   * - M4, every track (0.048 um)
+     - 1,288
+   * - M6, every track (0.064 um)
+     - 966
+   * - M4 and M6, every track
+     - 2,254
+   * - M4 and M6, every other track
+     - 1,127, short of 1,312
+
+Every other track of M4 and M6 falls short, and the pin placer gives M2 only one track a row (229 in a third), so every track of M4 and M6 is used and M2 is left to the cells. Each third gets 1,312 slots spread evenly over its 2,254 tracks, taken as 656 pairs. Revision A puts pin k of group g on the first slot of pair k in third g, south to north in port order, so that every third has the same pattern (374 pins on M4 and 282 on M6). Revision B puts group 0 on the second slots of the north third, which moves each of its pins about 124 um north.
+
+The three backbones sit in a centre column, B0 level with the south third, B1 with the middle third and B2 with the north third. Links S0-B0 and S2-B2 are local, and the other four span one third, about 62 um. Each backbone tile places its two link queues side by side. A queue's two SRAMs face each other across an 18 um channel, the left one mirrored (MY) and the right one unmirrored, since every ``fakeregfile_64x64`` pin is on its left edge in M4. The two queues stand back to back 4 um apart, which is their two 2 um halos. SRAM corners snap to the site grid in x and to the M4 track pitch in y, so that their pins are on track. The horizontal channels between tiles carry the links and the response buses that fan back west. The SRAMs of run 13 are placed as follows.
+
+==============================  ==============================================
+SRAM                            8.36 x 28.0 um, 2 um halo
+Tile width                      4 x 8.36 + 2 x 18 + 4 = 73.44 um
+Tile columns                    27.27 to 100.70 um, centred on the core
+SRAM rows (bottom edge)         20.160, 81.984 and 143.808 um (B0, B1, B2)
+Gap between tiles               33.82 um, 29.82 um between the halos
+==============================  ==============================================
+
+Only the pins and the SRAMs are fixed. Global placement has no regions, so the units find their own places. In run 13 the request ports lie in the west band at their pins, with about 90% of each group's port registers within 25 um of the west edge and inside the group's third. Each satellite lies level with its third, mostly 35 to 73 um from the west edge, and takes about 70 to 80% of the cell area in the west channel of its third's tile. The queues' logic lies in the east half of each tile and beyond it. The root's output register sits at the east pins, and the rest of the root and the register port lie east of the die centre around the gap between tiles B0 and B1. The response distributor's group output registers sit at the west pins of their groups, and placement drew its east input buffer west too, to about 20 to 40 um from the west edge at 92 to 122 um up, some 90 um from its pins. Those inputs meet their budget in run 13 all the same.
+
+Revision B's group 0 nets run about 124 um north along the west band. Revision A's global route therefore holds back 60% of M5 and M7 in a band 20 um wide along the west edge, about 440 vertical tracks, and the revision B ECO removes that setting.
+
+The power grid has M1 and M2 rails on every row and straps on M5, M6 and M7, with the M7 straps as supply pins for the top level's M8 and M9. The core's M5 straps run across the SRAMs and drop onto their M4 supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Straps for each net (run 13)
+   * - M5
+     - Vertical
+     - 0.12 um
+     - 5.4 um
+     - 23
+   * - M6
+     - Horizontal
+     - 0.288 um
+     - 5.4 um
+     - 35
+   * - M7
+     - Vertical
+     - 0.544 um
+     - 10.8 um
+     - 12
+
+Signals are routed on M2 to M7 and the clock on M4 to M7. The clock enters at the south edge centre and runs up to the root of the tree near the die centre, which is at (76.5, 97.2) um in run 13. The clock tree tool builds the tree from ``BUFx12f_ASAP7_75t_L``. The SRAM clock pins are taken off the net while the tree is built, and then each SRAM's two clock pins get a tree buffer of their own, fed from the net that drives the nearest leaf of the register tree.
+
+The SRAM's Liberty view is typical only, so its timing carries a 10% derate, twice that of the kit cells, and every figure that rests on it is an estimate.

@@ -2,9 +2,9 @@
 
 Honiton-NoC is the quality-of-service network for one LPDDR5X channel. It carries memory requests from twelve requesters on the west edge through three satellite steering units and three backbone routers, which hold twelve 64x64 SRAMs, to one memory controller on the east edge, and carries read data back. A register port on its own 100 MHz clock holds the weights, queue partitions, token limits and activity window. The block is one flat level, `honiton_noc`, in ASAP7 at 850 MHz at the slow corner, routed on M1 to M7.
 
-![Routed layout](doc/layout.png)
+![Unit map of revision A](doc/layout.png)
 
-*Routed GDS of run 13: M2 to M7 wiring with the M5 to M7 supply straps, the twelve SRAMs as the dark boxes in the centre column, west on the left. Drawn by `scripts/layout_picture.py`.*
+*Final database of run 13 (revision A): standard cells coloured by unit, the twelve SRAMs with a bar on their pin edge, and the west pins by group, west on the left. Drawn by `scripts/unit_picture.py`; the routed GDS of the same run is in [runs/](runs/routed_revision_a.png).*
 
 The plan is in [Honiton-NoC plan](doc/plan.rst), the ports and registers in [Honiton-NoC interface](doc/interface.rst), the review of the plan in [Honiton-NoC design review](doc/design_review.rst), the hand-off in [Honiton-NoC integration notes](doc/integration.rst), and the run records in [runs/](runs/), starting with [Runs](runs/runs.rst).
 

@@ -32,14 +32,27 @@ early: build/flow/3_place.odb
 
 ci: test ci-flow early check-floorplan
 
-# Every result from the sources: the flow to GDS, the hand-off views, the whole sign-off run with its
-# figures recorded, and the project's own checks on the final database. It takes hours and runs outside CI.
-FINAL_ODB := $(FLOW_DIR)/6_final.odb
+# Every result from the sources: both revisions to GDS with their hand-off views, each sign-off run
+# with its figures recorded, and the project's own checks on each final database. Revision A's sign-off
+# runs beside revision B's ECO (make -j2 signoff). It takes hours and runs outside CI.
+# make signoff SIGNOFF_FLAGS="--record --release" for a release.
+SIGNOFF_FLAGS ?= --record
 PROJECT_CHECKS := reset-xcheck scan-shift slvt-share utilization clock-report
+REVISION_B_CONFIG := signoff/honiton_noc_rev_b.toml
 
-signoff: $(FLOW_DIR)/6_final.gds handoff
-	signoff run $(CONFIG) --record --out build/signoff/honiton_noc; status=$$?; \
-	  $(MAKE) -k project-checks CHECK_ODB=$(FINAL_ODB) CLOCK_ODB=$(FINAL_ODB) || status=1; \
+.PHONY: signoff signoff-a signoff-b project-checks
+signoff: signoff-a signoff-b
+
+signoff-a: $(FLOW_DIR)/6_final.gds handoff-a
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/honiton_noc; status=$$?; \
+	  $(MAKE) -k project-checks CHECK_ODB=$(FLOW_DIR)/6_final.odb CLOCK_ODB=$(FLOW_DIR)/6_final.odb \
+	    CHECKS_DIR=build/checks/revision_a || status=1; \
+	  exit $$status
+
+signoff-b: $(FLOW_DIR)/revision_b_final.gds handoff-b pin-list
+	signoff run $(REVISION_B_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/honiton_noc_rev_b; status=$$?; \
+	  $(MAKE) -k project-checks frozen-compare CHECK_ODB=$(FLOW_DIR)/revision_b_final.odb \
+	    CLOCK_ODB=$(FLOW_DIR)/revision_b_final.odb CHECKS_DIR=build/checks/revision_b || status=1; \
 	  exit $$status
 
 project-checks: $(PROJECT_CHECKS)

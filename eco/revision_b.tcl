@@ -368,6 +368,47 @@ note "port cells: $cells_moved moved to their pins, $port_buffers_added port buf
 
 legalize $cells_before
 set dirty [changed_nets $cells_before $nets_before]
+
+# Group 0's pins now lie between group 2's, on tracks that group 2's pin wires took in revision A,
+# and group 0's port cells and repeaters join group 2's in the north third's port band. The router
+# cannot move a held wire off a new pin, and with the band's other wires held it did not clear the
+# band. Every other net with wiring in that band, up to 15 um from the edge, is rerouted with the
+# changed nets.
+set strip_east [expr {round(15.0 * $dbu)}]
+set strip_south [[$block getDieArea] yMax]
+foreach name $group {
+  set strip_south [expr {min($strip_south, [[[$block findBTerm $name] getBBox] yMin])}]
+}
+proc in_strip {net east south} {
+  set itr [odb::dbWirePathItr]
+  $itr begin [$net getWire]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box xMin] < $east && [$box yMax] > $south} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set strip_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $dirty [$net getName]]} continue
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    if {[$box xMin] < $strip_east && [$box yMax] > $strip_south} {
+      if {[in_strip $net $strip_east $strip_south]} {
+        dict set dirty [$net getName] $net
+        incr strip_nets
+      }
+      break
+    }
+  }
+}
+note "port band: $strip_nets nets with wiring in the north third's port band"
 set destroyed [reroute $dirty]
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $reports/revision_b_congestion_ports.rpt
 note "ports: [dict size $dirty] nets rerouted ($destroyed wires destroyed), overflow markers [overflow $reports/revision_b_congestion_ports.rpt]"
@@ -421,6 +462,26 @@ foreach inst [changed_cells $cells_before] {
   }
 }
 close $channel
+
+# Sign-off's frozen placement, excepting the cells that moved and the fill, which is placed again
+set frozen [open $flow_dir/revision_b_frozen.toml w]
+puts $frozen "# Written by eco/revision_b.tcl: revision B's frozen table, with the start cells that it moves"
+puts $frozen "\[frozen\]"
+puts $frozen "start = \"build/flow/6_final.odb\""
+puts $frozen "keep = \[\"logic\", \"clock_tree\", \"outline\", \"placement\"\]"
+puts $frozen "reason = \"group 0's port cells move to their pins in the north third, repair moves a few\
+  cells that it resizes, and the rows are filled again after routing\""
+puts $frozen "except = \["
+puts $frozen "  \"FILLER*\","
+foreach inst [changed_cells $cells_before] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lrange [dict get $cells_before $name] 1 2] ne
+      [list [$inst getLocation] [$inst getOrient]]} {
+    puts $frozen "  \"$name\","
+  }
+}
+puts $frozen "\]"
+close $frozen
 set changed [llength [changed_cells $cells_before]]
 set removed 0
 foreach name [dict keys $cells_before] {

@@ -1,7 +1,8 @@
-# Revision B from its incremental global route to timing on extracted wires, in two sessions
+# Revision B from its incremental global route: the changed nets out for routing, then fill,
+# extraction and timing once their wires are back
 source flow/config.tcl
-set step [expr {[info exists ::env(REVISION_B_STEP)] ? $::env(REVISION_B_STEP) : "route"}]
-set stage_input $flow_dir/[dict get {route revision_b finish revision_b_route} $step].odb
+set step [expr {[info exists ::env(REVISION_B_STEP)] ? $::env(REVISION_B_STEP) : "export"}]
+set stage_input $flow_dir/[dict get {export revision_b finish revision_b_route} $step].odb
 set ::clock_tree_built 1
 set started [clock seconds]
 
@@ -21,78 +22,45 @@ proc note {line} {
   puts "revision_b_route: $line"
 }
 
-# Each routed net's wire as its encoded entries and shapes
-proc wire_state {} {
-  set state {}
-  foreach net [$::block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      dict set state [$net getName] [list [$wire length] [$wire count]]
-    }
-  }
-  return $state
-}
-proc entries {state} {
-  set total 0
-  foreach signature [dict values $state] {
-    incr total [lindex $signature 0]
-  }
-  return $total
-}
-
-if {$step eq "route"} {
-  # This session never extracts, because extraction rewrites every wire of the database that it
-  # holds (Routing runs, "ECO on run 11"). New cells get their supplies before the router runs.
+if {$step eq "export"} {
+  # Supplies of the new cells, then the nets to route: every net of two or more pins without a wire
   global_connect
-  set wires_before [wire_state]
-  set unrouted {}
+  set changed {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend unrouted [$net getName]
+      dict set changed [$net getName] 1
     }
   }
-  note "before: [dict size $wires_before] nets with wires ([entries $wires_before] entries), [llength $unrouted] without"
+  set channel [open $flow_dir/revision_b_changed_nets.txt w]
+  puts $channel [join [dict keys $changed] \n]
+  close $channel
 
-  # Layers come from open.tcl, and the options are detailed_route.tcl's
-  detailed_route -output_drc $reports/revision_b_route_drc.rpt -drc_report_iter_step 10 -verbose 1
-  set markers 0
-  if {[file exists $reports/revision_b_route_drc.rpt]} {
-    set channel [open $reports/revision_b_route_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-  }
-  note "router markers $markers"
-
-  check_antennas -report_file $reports/revision_b_route_antennas.rpt
-  global_connect
-
-  # Unchanged nets must keep revision A's wires
-  set wires_after [wire_state]
-  set changed {}
-  set lost {}
-  dict for {name signature} $wires_before {
-    if {![dict exists $wires_after $name]} {
-      lappend lost $name
-    } elseif {[dict get $wires_after $name] ne $signature} {
-      lappend changed $name
+  # Guides of those nets alone, from the incremental global route
+  write_guides $flow_dir/revision_b_all.guide
+  set input [open $flow_dir/revision_b_all.guide]
+  set output [open $flow_dir/revision_b_changed.guide w]
+  set keep 0
+  set guided 0
+  foreach line [split [read $input] \n] {
+    if {$line ne "" && ![string match {[(0-9)]*} $line]} {
+      set keep [dict exists $changed $line]
+      incr guided $keep
+    }
+    if {$keep} {
+      puts $output $line
     }
   }
-  set still_unrouted {}
-  foreach name $unrouted {
-    if {![dict exists $wires_after $name]} {
-      lappend still_unrouted $name
-    }
+  close $input
+  close $output
+  file delete $flow_dir/revision_b_all.guide
+  if {$guided != [dict size $changed]} {
+    error "revision_b_route: [dict size $changed] nets to route, $guided with guides"
   }
-  note "after: [dict size $wires_after] nets with wires ([entries $wires_after] entries)"
-  note "of [llength $unrouted] nets without wires, [llength $still_unrouted] still without: [lrange $still_unrouted 0 9]"
-  note "of [dict size $wires_before] nets with wires, [llength $changed] changed and [llength $lost] lost: [lrange [concat $changed $lost] 0 9]"
-  note [format "run time %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
+  note "export: [dict size $changed] nets to route, each with its guides"
+  write_def $flow_dir/revision_b_held.def
   close $summary
-
-  write_db $flow_dir/revision_b_route.odb
-  return
+  exit
 }
 
 # Fill as finish.tcl places it, then timing on extracted wires at revision B's budgets
@@ -103,6 +71,8 @@ global_connect
 source flow/extract.tcl
 note "[rename_clashing_nets] nets renamed"
 write_db $flow_dir/revision_b_final.odb
+write_def $flow_dir/revision_b_final.def
+write_verilog $flow_dir/revision_b_final.v
 extract $flow_dir/revision_b_final.spef
 
 timing_summary $summary func
@@ -123,3 +93,10 @@ foreach check {slew capacitance fanout} {
 puts $summary [cell_summary]
 note [format "run time %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
 close $summary
+
+# GDS as finish.tcl streams revision A's, through its run-time layer map with full LEF paths
+set gds_files [list $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
+set ::env(GDS_ALLOW_EMPTY) {fake.*}
+exec klayout -zz -rd tech_file=$flow_dir/klayout.lyt -rd layer_map= -rd in_def=$flow_dir/revision_b_final.def \
+  -rd design_name=$design -rd in_files=[join $gds_files] -rd seal_file= -rd out_file=$flow_dir/revision_b_final.gds \
+  -r /opt/orfs/flow/util/def2stream.py > $flow_dir/revision_b_final_gds.log 2>@1

@@ -66,13 +66,20 @@ $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds &: $(FLOW_DIR)/6_final.inputs | 
 
 # Clock arrivals on the latest database; fails when a port register is off the mean by more than the bound
 clock-report: $(FLOW_DIR)/4_cts.odb | $(FLOW_LIBS)
-	CLOCK_ODB=$(lastword $(wildcard $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/6_final.odb)) \
-	  $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(FLOW_DIR)/clock_report.log | grep -E "^(clock|clk|cfg_clk|port)"; \
+	@mkdir -p $(or $(CHECKS_DIR),$(FLOW_DIR))
+	CLOCK_ODB=$(or $(CLOCK_ODB),$(lastword $(wildcard $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/6_final.odb))) \
+	  $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(or $(CHECKS_DIR),$(FLOW_DIR))/clock_report.log | grep -E "^(clock|clk|cfg_clk|port)"; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 # Pictures of the routed layout: a large one beside the GDS and a small one for the README
-layout-picture: $(FLOW_DIR)/6_final.gds
-	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $< $(FLOW_DIR)/layout.png doc/layout.png
+# Pictures: units of the final database for the README, the routed GDS of revision A, and revision B's
+# west edge for its run record
+UNIT_PICTURE := openroad -python -exit scripts/unit_picture.py
+layout-picture: $(FLOW_DIR)/6_final.gds $(REVISION_B_FINAL)
+	$(UNIT_PICTURE) $(FLOW_DIR)/6_final.odb doc/layout.png --title "HONITON-NOC REVISION A" > $(FLOW_DIR)/unit_picture.log 2>&1
+	$(UNIT_PICTURE) $(REVISION_B_FINAL) runs/revision_b_west.png --west --title "REVISION B, WEST 40 UM" \
+	  >> $(FLOW_DIR)/unit_picture.log 2>&1
+	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $< $(FLOW_DIR)/layout.png runs/routed_revision_a.png
 
 # Revision B pin trial on the placed database: revision A's pins and then revision B's, one global route each
 .PHONY: pin-trial
@@ -85,21 +92,81 @@ pin-trial: $(FLOW_DIR)/3_place.odb | $(FLOW_LIBS)
 	python3 scripts/congestion_picture.py $(FLOW_DIR)/pin_trial/A_guides.txt $(FLOW_DIR)/pin_trial/B_guides.txt \
 	  runs/pin_trial.png
 
-# Revision B on the final database: group 0's pins in the north third with their port cells and
-# repeaters, repair on global-route parasitics and an incremental global route, then the timing of
-# scan shift on its global routes
+# Revision B, a script on revision A's final database. Group 0's pins move to the north third with
+# their port cells and repeaters, repair runs on global-route parasitics, and an incremental global
+# route follows. The nets that changed are then routed in a scratch session that holds every other
+# net as special wiring, their wires are copied back, and the rows are filled, extracted and streamed.
+REVISION_B_OPEN := flow/open.tcl constraints/func_rev_b.sdc flow/config.tcl flow/corners.tcl
+
+define python_run
+	FLOW_THREADS=$(FLOW_THREADS) openroad -python -exit $(1) > $(FLOW_DIR)/$(2).log 2>&1 || { tail -20 $(FLOW_DIR)/$(2).log; exit 1; }
+endef
+REVISION_B_FINAL := $(FLOW_DIR)/revision_b_final.odb
+
 .PHONY: revision-b
-revision-b: $(FLOW_DIR)/6_final.odb | $(FLOW_LIBS)
+revision-b: $(REVISION_B_FINAL)
+
+# Threads, pinned by stage so that runs repeat: the ECO takes revision A's 8, and the router 12.
+# private keeps the setting from revision A's stages, whose databases would otherwise be rebuilt.
+REVISION_B_ECO := $(FLOW_DIR)/revision_b.inputs $(FLOW_DIR)/revision_b.odb
+REVISION_B_ROUTE := $(FLOW_DIR)/revision_b_held.inputs $(FLOW_DIR)/revision_b_held.odb \
+  $(FLOW_DIR)/revision_b_route.inputs $(FLOW_DIR)/revision_b_route.odb \
+  $(FLOW_DIR)/revision_b_final.inputs $(REVISION_B_FINAL) $(FLOW_DIR)/revision_b_final.gds
+$(REVISION_B_ECO): private export FLOW_THREADS := 8
+$(REVISION_B_ROUTE): private export FLOW_THREADS := 12
+
+$(FLOW_DIR)/revision_b.inputs: $(FLOW_DIR)/6_final.odb eco/revision_b.tcl eco/revision_b_timing.tcl flow/pins.tcl \
+    constraints/shift.sdc $(REVISION_B_OPEN) FORCE
+	$(call back_inputs,eco)
+
+# The frozen table that sign-off reads is committed, so a database that moves other cells fails here
+$(FLOW_DIR)/revision_b.odb: $(FLOW_DIR)/revision_b.inputs | $(FLOW_LIBS)
 	$(call back_run,eco/revision_b.tcl,revision_b)
 	REVISION_B_MODE=shift $(call back_run,eco/revision_b_timing.tcl,revision_b_shift)
 	@cat $(FLOW_DIR)/reports/revision_b_summary.rpt $(FLOW_DIR)/reports/revision_b_shift_summary.rpt
+	@cmp $(FLOW_DIR)/revision_b_frozen.toml signoff/honiton_noc_rev_b.frozen.toml || \
+	  { echo "revision_b: the moved cells differ from signoff/honiton_noc_rev_b.frozen.toml"; rm $@; exit 1; }
 
-# Hand-off views: GDS, abstract LEF, netlist, SPEF, constraints by mode, and Liberty at SS and FF,
-# each corner's model written in a session of its own
-.PHONY: handoff
-handoff: $(FLOW_DIR)/6_final.odb | $(FLOW_LIBS)
-	@mkdir -p build/handoff
+$(FLOW_DIR)/revision_b_held.inputs: $(FLOW_DIR)/revision_b.odb eco/revision_b_route.tcl eco/revision_b_held.py \
+    $(REVISION_B_OPEN) FORCE
+	$(call back_inputs,route)
+
+$(FLOW_DIR)/revision_b_held.odb: $(FLOW_DIR)/revision_b_held.inputs | $(FLOW_LIBS)
+	REVISION_B_STEP=export $(call back_run,eco/revision_b_route.tcl,revision_b_export)
+	$(call python_run,eco/revision_b_held.py,revision_b_held)
+	@grep "^revision_b_held:" $(FLOW_DIR)/revision_b_held.log
+
+$(FLOW_DIR)/revision_b_route.inputs: $(FLOW_DIR)/revision_b_held.odb eco/revision_b_splice.py FORCE
+	$(call back_inputs,route)
+
+$(FLOW_DIR)/revision_b_route.odb: $(FLOW_DIR)/revision_b_route.inputs
+	$(call python_run,eco/revision_b_splice.py,revision_b_splice)
+	@cat $(FLOW_DIR)/reports/revision_b_splice_summary.rpt
+
+$(FLOW_DIR)/revision_b_final.inputs: $(FLOW_DIR)/revision_b_route.odb eco/revision_b_route.tcl flow/extract.tcl \
+    $(REVISION_B_OPEN) FORCE
+	$(call back_inputs,final)
+
+$(REVISION_B_FINAL) $(FLOW_DIR)/revision_b_final.gds &: $(FLOW_DIR)/revision_b_final.inputs | $(FLOW_LIBS)
+	REVISION_B_STEP=finish $(call back_run,eco/revision_b_route.tcl,revision_b_final)
+	@cat $(FLOW_DIR)/reports/revision_b_finish_summary.rpt
+
+# Hand-off views of each revision: GDS, abstract LEF, netlist, SPEF, constraints by mode, and Liberty
+# at SS and FF, each corner's model written in a session of its own
+.PHONY: handoff handoff-a handoff-b
+handoff: handoff-a handoff-b pin-list
+
+handoff-a: $(FLOW_DIR)/6_final.odb | $(FLOW_LIBS)
+	$(call handoff_views,a)
+
+handoff-b: $(REVISION_B_FINAL) | $(FLOW_LIBS)
+	$(call handoff_views,b)
+
+define handoff_views
+	@mkdir -p build/handoff/rev_$(1)
 	for corner in ss ff; do \
-	  HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff.tcl > build/handoff/$$corner.log 2>&1 || { tail -20 build/handoff/$$corner.log; exit 1; }; \
+	  HANDOFF_REVISION=$(1) HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff.tcl > build/handoff/rev_$(1)/$$corner.log 2>&1 || \
+	    { tail -20 build/handoff/rev_$(1)/$$corner.log; exit 1; }; \
 	done
-	ls -l build/handoff
+	ls -l build/handoff/rev_$(1)
+endef

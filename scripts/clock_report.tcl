@@ -2,7 +2,7 @@
 source flow/config.tcl
 set back_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set stage_input [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : "$back_dir/4_cts.odb"}]
-set reports $back_dir/reports
+set reports [expr {[info exists ::env(CHECKS_DIR)] ? $::env(CHECKS_DIR) : "$back_dir/reports"}]
 file mkdir $reports
 set failures 0
 

@@ -1,0 +1,111 @@
+# Revision B's changed nets routed in a scratch session, every other net held as special wiring
+import os
+import sys
+import time
+
+import odb
+from openroad import Design, Tech
+
+flow_dir = os.environ.get("FLOW_DIR", "build/flow")
+reports = os.path.join(flow_dir, "reports")
+platform = "/opt/orfs/flow/platforms/asap7"
+threads = int(os.environ.get("FLOW_THREADS", "8"))
+started = time.time()
+
+# The detailed router crashed on a database read back from .odb, so the scratch session reads the DEF
+tech = Tech()
+tech.readLef(f"{platform}/lef/asap7_tech_1x_201209.lef")
+for name in ("asap7sc7p5t_28_L_1x_220121a", "asap7sc7p5t_28_SL_1x_220121a", "fakeregfile_64x64"):
+    tech.readLef(f"{platform}/lef/{name}.lef")
+design = Design(tech)
+design.readDef(os.path.join(flow_dir, "revision_b_held.def"))
+block = design.getBlock()
+design.evalTclString(f"set_thread_count {threads}")
+
+with open(os.path.join(flow_dir, "revision_b_changed_nets.txt")) as listing:
+    changed = set(listing.read().split())
+
+
+def wire_boxes(wire):
+    """Segments and vias from the path iterator, and the patches that it skips"""
+    segments = []
+    vias = []
+    iterator = odb.dbWirePathItr()
+    iterator.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while iterator.getNextPath(path):
+        while iterator.getNextShape(shape):
+            box = shape.shape
+            if box.isVia():
+                via = box.getTechVia() or box.getVia()
+                x, y = box.getViaXY()
+                vias.append((via, x, y))
+            else:
+                segments.append((box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+
+    # Patches are offsets from the last point, on the current layer
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    x = y = 0
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode in (decoder.PATH, decoder.JUNCTION, decoder.SHORT, decoder.VWIRE):
+            layer = decoder.getLayer()
+        elif opcode == decoder.POINT:
+            x, y = decoder.getPoint()
+        elif opcode == decoder.POINT_EXT:
+            x, y = decoder.getPoint_ext()[:2]
+        elif opcode in (decoder.VIA, decoder.TECH_VIA):
+            via = decoder.getTechVia() if opcode == decoder.TECH_VIA else decoder.getVia()
+            bottom, top = via.getBottomLayer(), via.getTopLayer()
+            layer = top if layer == bottom else bottom
+        elif opcode == decoder.RECT:
+            index = decoder.getJunctionId()
+            dx1, dy1, dx2, dy2 = (wire.getData(index + offset) for offset in range(4))
+            segments.append((layer, x + dx1, y + dy1, x + dx2, y + dy2))
+        opcode = decoder.next()
+    return segments, vias
+
+
+# Held nets: their wires become special wiring, which the router keeps and routes around
+held = 0
+held_boxes = 0
+for net in block.getNets():
+    if net.isSpecial() or net.getName() in changed:
+        continue
+    wire = net.getWire()
+    if wire is None:
+        continue
+    segments, vias = wire_boxes(wire)
+    special = odb.dbSWire_create(net, "ROUTED")
+    for layer, x0, y0, x1, y1 in segments:
+        odb.dbSBox_create(special, layer, x0, y0, x1, y1, "NONE")
+    for via, x, y in vias:
+        odb.dbSBox_create(special, via, x, y, "NONE")
+    held_boxes += len(segments) + len(vias)
+    odb.dbWire_destroy(wire)
+    net.setSpecial()
+    held += 1
+missing = [name for name in changed if block.findNet(name) is None]
+if missing:
+    sys.exit(f"revision_b_held: changed nets not in the DEF: {missing[:10]}")
+print(f"revision_b_held: {held} nets held ({held_boxes} shapes), {len(changed)} to route")
+
+# Guides of the changed nets from the incremental global route, then the router at the flow's layers
+design.evalTclString(f"read_guides {flow_dir}/revision_b_changed.guide")
+drc = os.path.join(reports, "revision_b_held_drc.rpt")
+design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
+end_iteration = os.environ.get("DROUTE_END_ITER")
+limit = f"-droute_end_iter {end_iteration} " if end_iteration else ""
+design.evalTclString(f"detailed_route {limit}-output_drc {drc} -drc_report_iter_step 1 -verbose 1")
+
+unrouted = [name for name in changed
+            if block.findNet(name).getWire() is None
+            and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
+print(f"revision_b_held: {len(unrouted)} changed nets without wires: {unrouted[:10]}")
+odb.write_db(block.getDataBase(), os.path.join(flow_dir, "revision_b_held.odb"))
+print(f"revision_b_held: run time {(time.time() - started) / 60:.1f} min")
+if unrouted:
+    sys.exit(1)

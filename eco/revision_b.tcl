@@ -86,10 +86,14 @@ proc changed_nets {cells_before nets_before} {
 }
 
 # Legal places for the changed instances only: every other placed cell is locked meanwhile
+# The changed cells keep a site free on each side. Packed into the free sites of group 2's port band,
+# they took it from 50% to 80% of its area, more pins than the router could reach.
 proc legalize {cells_before} {
   set free {}
+  set names {}
   foreach inst [changed_cells $cells_before] {
     dict set free [$inst getName] 1
+    lappend names [$inst getName]
   }
   set locked {}
   foreach inst [$::block getInsts] {
@@ -97,10 +101,69 @@ proc legalize {cells_before} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+  set_placement_padding -instances [get_cells $names] -left 1 -right 1
   detailed_placement
+  set_placement_padding -instances [get_cells $names] -left 0 -right 0
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+}
+
+# Wires of other nets on M1 and M2 over a changed cell, where they would block its pins. The router
+# holds every net that the ECO does not reroute, so these nets are rerouted too.
+proc covering_nets {cells dirty} {
+  set grid 2000
+  set buckets {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $grid}]} {$x <= [$box xMax] / $grid} {incr x} {
+      for {set y [expr {[$box yMin] / $grid}]} {$y <= [$box yMax] / $grid} {incr y} {
+        dict lappend buckets $x,$y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set layers {M1 M2}
+  set covering {}
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $dirty [$net getName]]} continue
+    set itr [odb::dbWirePathItr]
+    $itr begin [$net getWire]
+    set found 0
+    while {!$found && [$itr getNextPath $path]} {
+      while {[$itr getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL" || [[$via getBottomLayer] getName] ni $layers} continue
+        } elseif {[[$box getTechLayer] getName] ni $layers} {
+          continue
+        }
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        for {set x [expr {$x0 / $grid}]} {!$found && $x <= $x1 / $grid} {incr x} {
+          for {set y [expr {$y0 / $grid}]} {!$found && $y <= $y1 / $grid} {incr y} {
+            if {![dict exists $buckets $x,$y]} continue
+            foreach cell [dict get $buckets $x,$y] {
+              lassign $cell cx0 cy0 cx1 cy1
+              if {$x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} {
+                set found 1
+                break
+              }
+            }
+          }
+        }
+        if {$found} break
+      }
+    }
+    if {$found} {
+      dict set covering [$net getName] $net
+    }
+  }
+  return $covering
 }
 
 # Old wires of the changed nets go. Each net is connected again inside the incremental round, which
@@ -409,6 +472,9 @@ foreach net [$block getNets] {
   }
 }
 note "port band: $strip_nets nets with wiring in the north third's port band"
+set covering [covering_nets [changed_cells $cells_before] $dirty]
+set dirty [dict merge $dirty $covering]
+note "covering: [dict size $covering] nets with wiring on M1 or M2 over a changed cell"
 set destroyed [reroute $dirty]
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $reports/revision_b_congestion_ports.rpt
 note "ports: [dict size $dirty] nets rerouted ($destroyed wires destroyed), overflow markers [overflow $reports/revision_b_congestion_ports.rpt]"
@@ -429,6 +495,9 @@ global_connect
 global_route -start_incremental
 legalize $cells_repair
 set dirty [changed_nets $cells_repair $nets_repair]
+set covering [covering_nets [changed_cells $cells_repair] $dirty]
+set dirty [dict merge $dirty $covering]
+note "repair covering: [dict size $covering] nets with wiring on M1 or M2 over a changed cell"
 set destroyed [reroute $dirty]
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $reports/revision_b_congestion_repair.rpt
 set markers [overflow $reports/revision_b_congestion_repair.rpt]

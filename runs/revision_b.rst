@@ -1,18 +1,24 @@
-Revision B ECO to global route
-==============================
+Revision B ECO
+==============
 
 Revision B moves group 0's request and response buses (ports 0 to 3 and response channel 0, 656
 pins) from the south third of the west edge to the north third in the same bit order, and moves the
 memory controller farther away. The east request outputs then get 645 ps outside the block and the
-response inputs 590 ps. ``constraints/func_rev_b.sdc`` is the functional constraints with those two
-budgets changed. The credit input and the response ready keep 470 ps, and scan shift keeps 4 ns on
-every port, so shift is timed with its revision A constraints.
+response inputs 590 ps. ``constraints/func_rev_b.sdc`` is the functional constraints with every
+east input at 590 ps and every east output at 645 ps. The change order names only the request
+outputs and the response inputs, but the credit input and the response ready run beside them, so
+they take the same budgets. The credit input is registered at its pin and the ready comes from
+registers through one gate. On the ECO's global routes the east ports' worst setup slack went from
++31.9 ps, with those two at 470 ps, to +28.7 ps with every east port at the revised budgets. Scan
+shift keeps 4 ns on every port, so shift is timed with its revision A constraints.
 
 ``eco/revision_b.tcl`` makes the change on revision A's final database and stops after an
 incremental global route, so that the change is judged before a detailed route is paid for.
-``make revision-b`` runs it on the flow's final database and then times scan shift on the result
-with ``eco/revision_b_timing.tcl``. Both modes are timed on global-route parasitics, setup at SS and
-hold at FF.
+``eco/revision_b_timing.tcl`` then times scan shift on the result. Both modes are timed on
+global-route parasitics, setup at SS and hold at FF. ``make revision-b`` runs these and the route
+and finish steps below, each as a stage of its own that reruns when its inputs change by content.
+The ECO runs on 8 threads as revision A's stages do, beside revision A's sign-off in
+``make signoff``, and the router on 12.
 
 What the script does
 --------------------
@@ -23,14 +29,17 @@ What the script does
    (``BUFx2``) there where the port meets logic. A ``BUFx4f`` repeater then drives the long wire,
    beside the port cell for an input and beside the driver for an output.
 3. It legalizes the new and moved cells with every other cell locked, destroys the wires of every
-   net whose pins changed or whose cells changed, and reroutes those nets in an incremental global
+   net whose pins changed or whose cells changed, and of every other net with wiring in the north
+   third's pin strip (see "Pin strip" below), and reroutes those nets in an incremental global
    route, together with any net whose guides miss one of its pins. The west band's capacity
    setting of revision A is left out.
 4. It repairs slew and setup on global-route parasitics with the flow's margins (25% slew, 20%
    capacitance, 30 ps setup), without buffer removal, pin swaps or cloning, and legalizes and
    reroutes what changed in a second incremental round.
 5. It counts the added, moved and resized instances against revision A, checks that every changed
-   cell is on both supplies, times the functional mode and writes ``revision_b.odb``.
+   cell is on both supplies, times the functional mode and writes ``revision_b.odb``. It also
+   writes sign-off's ``[frozen]`` table with every start cell that it moved, and make stops unless
+   that table equals the committed ``signoff/honiton_noc_rev_b.frozen.toml``.
 
 The incremental route starts from the guides of every other net. Without them the router saw an
 empty grid and the parasitics left those nets out, and hold then read -33 ps where a new session on
@@ -147,63 +156,140 @@ overflow.
 Detailed route
 --------------
 
-``eco/revision_b_route.tcl`` takes ``revision_b.odb`` on in two sessions. The first
-(``REVISION_B_STEP=route``, the default) opens it with the revision B constraints, runs
-``global_connect`` and the detailed router with the flow's options and routing layers, checks
-antennas and writes ``revision_b_route.odb``. It records each net's encoded wire before and after,
-so that unchanged nets that lost or changed their wires are counted, and it never extracts. The
-second (``REVISION_B_STEP=finish``) fills the rows as ``flow/finish.tcl`` does, writes
-``revision_b_final.odb``, extracts and times the functional mode, setup at SS and hold at FF.
+First attempt: the whole router on the ECO database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The database has 2,314 nets with two or more pins and no wires, not 1,458. The other 856 are the
-nets of the added cells (656 repeaters and 200 repair buffers), which revision A never had. The
-64,204 nets with wires hold 6,974,888 wire entries.
-
-The first session was run by hand on run 13's final result (``FLOW_DIR`` on a folder that holds
-it, 8 threads, beside a sign-off run), and was stopped after 74 minutes as pass 2 began. Pin access
-took 5.4 min and track assignment 0.5 min, as in the full route of revision A. By its sources, the
-router keeps the wires of routed nets in its first three passes and routes only the others. Each
-of those passes still cost as much as a pass of the full route.
+The first version of ``eco/revision_b_route.tcl`` ran the detailed router with the flow's options
+on ``revision_b.odb``, on run 13's final result (8 threads, beside a sign-off run). It was stopped
+after 74 minutes as pass 2 began. Pin access took 5.4 min and track assignment 0.5 min, as in the
+full route of revision A. By its sources, the router keeps the wires of routed nets in its first
+three passes and routes only the others, but each of those passes still cost as much as a pass of
+the full route.
 
 ==============================  ======================  ==========================
-Figure                          Revision A, full route  Revision B, ECO route
+Figure                          Revision A, full route  Revision B, first attempt
 ==============================  ======================  ==========================
 pass 0 markers, time            22,807, 29.1 min        16,554, 33.0 min
 pass 1 markers, time            2,559, 43.8 min         2,007, 32.9 min
 markers at the end              0 (7 passes, 1 h 57)    not reached
-wire length (um)                488,009                 476,219 before, 613,647
-vias                            705,967                 692,151 before, 756,824
 peak memory                     22.2 GB                 24.0 GB
 ==============================  ======================  ==========================
 
-The ECO figures after pass 1 are the router's own. Those before it are revision A's wires without
-the 1,458 destroyed nets, summed from a DEF of ``revision_b.odb``. The 2,314 new routes thus add
-about 137,000 um and 65,000 vias, most of it on M5 to M7 (M5 115,505 um and M7 32,867 um, against
-61,559 and 6,093 um after revision A's first pass). Shorts and end-of-line keep-outs made up most of
-pass 0's markers (7,103 and 4,140), and after pass 1 84 M1 spacing markers remained exactly as in
-pass 0. M1 carries no routing here, so these lie between pins or patches that the router does not
-move::
+After pass 1, 84 M1 spacing markers remained exactly as in pass 0. The run was stopped before its
+report file was written, so they were not located. No held-net routing runs on M1 in the method
+below, and a search of the ECO database found no M1 or V1 shape of another net inside the outline
+of any new or moved cell. The method below reports no marker on M1 in any pass.
 
-    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
-    Metal Spacing       84    360      0    160      0     29      0      7      0      1      0
-    Short                0    244     10    135      2    123      1     44      0      6      0
+Routing the changed nets alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The second session, the antenna check, the count of unchanged nets whose wires changed, and
-extraction and timing on extracted wires were not run, since the route wrote no database. A router
-run on revision A's unchanged routed database, for comparison, was not made either.
+The route now runs in three steps, so that every net that the change does not touch keeps its wires
+by construction.
+
+1. ``REVISION_B_STEP=export`` of ``eco/revision_b_route.tcl`` opens ``revision_b.odb``, connects
+   the new cells to the supplies, lists every net of two or more pins without a wire (the nets to
+   route), writes their guides from the incremental global route, and writes the DEF.
+2. ``eco/revision_b_held.py`` reads the kit's LEFs and that DEF in a scratch session, since the
+   detailed router crashed on a database read back from ``.odb``. It turns every other routed net
+   into a special net whose wires become special wiring, shape by shape, with the patches that the
+   path iterator skips taken from the wire's encoding. The router keeps special wiring as it is and
+   routes around it. The script then reads the guides and runs the detailed router with the flow's
+   routing layers.
+3. ``eco/revision_b_splice.py`` opens ``revision_b.odb`` and the scratch result and copies each
+   routed net's wire across, opcode by opcode, with layers and vias taken by name and junctions
+   renumbered. It checks each copy against its source, and compares the encoding of every other
+   net's wire before and after, so that a lost or altered wire stops the run.
+
+The finish step of ``eco/revision_b_route.tcl`` then fills the rows as ``flow/finish.tcl`` does,
+writes ``revision_b_final.odb``, its DEF and netlist, extracts and times both corners, and streams
+the GDS through revision A's run-time layer map.
+
+Pin strip
+~~~~~~~~~
+
+The first scratch route, on the prototype ECO database, reported 172 markers within 2 um of the
+west edge in the north third after pass 1, most of them shorts between a new group 0 pin and a
+group 2 net::
+
+    violation type: Short
+        srcs: net:req0_flit[90] net:req8_flit[90]
+        bbox = (0.2760, 135.6000) - (0.3170, 135.6240) on Layer M4
+
+Group 0's pins now use the second slot of each pin pair in the north third, between group 2's
+pins. In revision A those slots were free, and group 2's pin wires used them. ``req8_flit[90]``
+comes in on M6 at y = 135.568 um and drops through M5 to an M4 wire that starts at x = 0.288 um
+on the track of ``req0_flit[90]``'s new pin, which ends at 0.200 um. A held wire cannot move off a
+new pin, so the ECO now also reroutes every other net with wiring in the north third's pin strip,
+up to 1.5 um from the edge. That added 701 nets, and the markers in the strip fell from 172 to 2
+after pass 1.
+
+Port band
+~~~~~~~~~
+
+With the pin strip rerouted, the scratch route of the ECO database (3,023 nets, 12 threads) went
+as follows, pass by pass, before it was stopped:
+
+=====  =======  ========
+Pass   Markers  Time
+=====  =======  ========
+0      6,731    7.8 min
+1      2,461    9.2 min
+2      2,006    3.4 min
+3      1,139    3.0 min
+4      898      2.5 min
+5      789      2.4 min
+6      697      2.1 min
+7      658      2.1 min
+8      638      2.6 min
+9      554      3.9 min
+10     479      5.2 min
+=====  =======  ========
+
+After pass 7, 632 of the 658 markers lay between 2 and 15 um from the west edge in the north third,
+most of them between x = 7 and 12 um and y = 138 and 156 um, and 417 were between a routed net and a
+held one (``_05758_`` against ``revision_b_repeater_199_net`` on M2, for example). That is the
+north third's port band, where group 0's 656 port cells and 520 input repeaters now stand beside
+group 2's port cells. With the band's other wires held, the router had too little room there and
+gained less with each pass. The ECO therefore reroutes every other net with wiring in that band,
+up to 15 um from the edge. That makes 4,818 nets in the band and 6,786 rerouted at global route,
+without overflow.
+
+With the band rerouted, the scratch route of 7,123 nets (12 threads) went as follows:
+
+=====  =======  ========  =====  =======  ========
+Pass   Markers  Time      Pass   Markers  Time
+=====  =======  ========  =====  =======  ========
+0      9,287    9.4 min   7      204      2.4 min
+1      3,548    10.2 min  8      166      3.6 min
+2      3,004    4.8 min   9      100      3.3 min
+3      1,265    6.9 min   10     93       3.9 min
+4      858      5.9 min   11     51       2.5 min
+5      695      4.3 min   12     44       2.8 min
+6      345      3.5 min   13     44       1.7 min
+=====  =======  ========  =====  =======  ========
+
+From pass 9 on, 23 markers stayed exactly as they were, each a short on M2 between a routed net and
+a held one, and from pass 12 on 18 more between routed nets, so the run was stopped in pass 14. The
+23 lie in the east half of the west band, at the output pins of ``BUFx6f`` wire buffers that slew
+repair added (``wire11575`` on ``net11558``, for example). Revision A's M2 wires of other nets run
+over those pins, and a held wire does not move. The 18 lie in one spot, x = 10 to 12 um and y = 139
+to 141 um. There legalization had packed group 0's port cells and repeaters into the free sites of
+group 2's port logic: in the box from (7, 136) to (13, 158) um, 786 cells now take 80.1% of the
+area with 2,429 signal pins, against 430 cells, 50.1% and 1,717 pins in revision A.
+
+Both are fixed at the cause in the ECO. Legalization keeps one free site on each side of every
+changed cell, and every other net with a wire or via on M1 or M2 over a changed cell is rerouted
+with the changed nets, after the first round and again after repair.
+
+With those two changes the ECO changed 1,578 standard cells (857 added, 698 moved, 66 resized,
+2.51%), rerouted 236 covering nets in the first round and 566 after repair, and met setup (+30.4
+ps, east ports +31.8 ps, group 0's ports +81.9 ps) and hold (+11.3 ps) at global route without
+overflow or slew misses. Its scratch route was running when this record was written.
 
 Still open
 ----------
 
-* The detailed route must run to the end, which will take about two hours on 8 threads, and then
-  the second session of ``eco/revision_b_route.tcl``. Its figures for timing on extracted wires,
-  slew and capacitance, final markers and unchanged nets whose wires changed are still missing. The
-  84 M1 spacing markers must be located before then.
-* Sign-off of revision B needs its own configuration: the functional mode on
-  ``constraints/func_rev_b.sdc``, tighter east port budgets (0.645 ns out, 0.590 ns in), and a
-  ``[frozen]`` table against revision A's final database that keeps ports, logic, the clock tree and
-  the outline, and keeps placement except for the moved port cells and the fill, with a reason.
-* Equivalence to the unchanged RTL (``rtl`` and ``equiv``) has not been run on the revision B
-  netlist.
-* Why the first round on run 13's final database routes the long nets higher and longer than on the
-  global-route database has not been looked into beyond the figures above.
+* The scratch route of the last ECO, then the splice, the finish step and sign-off with
+  ``signoff/honiton_noc_rev_b.toml``, whose figures for timing on extracted wires, slew, DRC, LVS,
+  IR drop, ``frozen``, ``equiv`` and ``rtl`` are still missing.
+* The wall time of ``make signoff`` for both revisions from a clean clone.

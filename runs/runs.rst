@@ -59,6 +59,15 @@ B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7
 13    revision B ECO to global route          global route     +27.4       0           +11.3   0                63,786 cells
 13    revision B detailed route               stopped after                                              2,007  63,786 cells
                                               two passes
+14    revision B on run 13: east ports at     global route     +28.7       0           +11.3   0                63,786 cells
+      their revised budgets, pin strip
+14    scratch route, the other nets held      stopped after                                              479    63,786 cells
+                                              pass 10
+14    ECO rerouting the north port band       global route     +29.1       0           +11.3   0                63,785 cells
+14    scratch route of 7,123 nets             stopped in                                                 44     63,785 cells
+                                              pass 14
+14    ECO with a free site beside each        global route     +30.4       0           +11.3   0                63,787 cells
+      changed cell, covering nets rerouted
 ====  ======================================  ===============  ==========  ==========  ======  ========  =====  ===============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and
@@ -80,6 +89,14 @@ from the ECO's, which swaps cells to SLVT on the routed database without routing
 Run 13 buffers every port at placement and was built by ``make signoff`` from a clean checkout
 of commit ``33d73c9`` in an empty build folder, from synthesis to the whole sign-off run and the
 project's checks, on 8 threads.
+
+Run 14 is revision B on run 13's final database, with every east port at the revised budgets. Its
+first ECO rerouted the changed nets and the pin strip beside group 0's new pins, and its scratch
+route was stopped after pass 10. The second reroutes the north third's port band as well
+(Revision B ECO). Its ECO ran in a folder of its own beside the first one's route, from a copy
+of ``eco/revision_b.tcl`` that differs from the committed one only in a comment and in the wording
+of one report line, and its results were then placed in ``build/flow/`` with the stage checksums
+that make writes.
 
 Runs B1 to B5 are the back end, on its own copy of run 9's placed database in ``build/flow-back/``,
 so they precede the satellite change of run 10. Their hold column is at the fast corner, and B5's

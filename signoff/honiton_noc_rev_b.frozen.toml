@@ -5,12 +5,24 @@ keep = ["logic", "clock_tree", "outline", "placement"]
 reason = "group 0's port cells move to their pins in the north third, repair moves a few cells that it resizes, and the rows are filled again after routing"
 except = [
   "FILLER*",
+  "_57574_",
+  "_57729_",
+  "_57730_",
+  "_57738_",
+  "_57949_",
+  "_64814_",
+  "_78957_",
+  "_78958_",
   "_79142_",
-  "_80215_",
   "_80345_",
   "_80392_",
+  "_80416_",
   "_91183_",
+  "_91323_",
+  "_91547_",
   "input2501",
+  "output2678",
+  "output2679",
   "output2680",
   "output2683",
   "output2684",
@@ -150,18 +162,29 @@ except = [
   "output2824",
   "output2825",
   "output2826",
+  "wire3399",
+  "wire3400",
+  "wire3401",
   "fanout3709",
+  "fanout3710",
   "fanout3711",
   "fanout3712",
+  "fanout3716",
   "fanout3717",
   "fanout3718",
   "fanout3719",
   "fanout3721",
   "fanout3722",
   "fanout3723",
+  "fanout3724",
+  "rebuffer5585",
+  "fanout4310",
   "fanout4314",
   "fanout4315",
   "fanout4612",
+  "fanout4613",
+  "load_slew4615",
+  "wire4616",
   "fanout4921",
   "hold5761",
   "hold5765",
@@ -670,6 +693,7 @@ except = [
   "hold9774",
   "hold9782",
   "hold9892",
+  "wire11001",
   "hold11326",
   "hold11336",
   "hold11412",

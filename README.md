@@ -10,43 +10,50 @@ The plan is in [Honiton-NoC plan](doc/plan.rst), the ports and registers in [Hon
 
 ## Targets and results
 
-The RTL is frozen as of commit `d83d036`. Every figure below comes from run 13 ([Runs](runs/runs.rst)), which `make signoff` built from a clean checkout of commit `33d73c9` in an empty build folder: the flow from synthesis to GDS, the hand-off views, the whole `signoff run --record` ([Sign-off runs](runs/signoff.rst), figures in [runs/signoff.csv](runs/signoff.csv)) and the project's checks. The mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on the bench of commit `01a071a`, which added one case to `reclaim`.
+The RTL is frozen as of commit `d83d036`. The revision A column comes from run 13 ([Runs](runs/runs.rst)), which `make signoff` built from a clean checkout of commit `33d73c9` in an empty build folder: the flow from synthesis to GDS, the hand-off views, the whole `signoff run --record` ([Sign-off runs](runs/signoff.rst), figures in [runs/signoff.csv](runs/signoff.csv)) and the project's checks. The mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on the bench of commit `01a071a`. The revision B column comes from run 14, its ECO on run 13's final database with the scripts of this commit, timed at global route; its sign-off figures are not yet measured.
 
-| Target | Specification | Measured | Where |
-|---|---|---|---|
-| Request throughput | at least 0.99 flit per cycle | 1.00 | bench `workload`, `stream9` |
-| Response throughput | at least 0.99 flit per cycle | 1.00 | bench `workload` |
-| Request latency, zero load | at most 7 cycles | 6 | bench `latency` |
-| Response latency, zero load | at most 4 cycles | 2 | bench `latency` |
-| Setup at 850 MHz, SS, 5% OCV, 35 ps uncertainty | slack at least 0 | met in both modes, worst +10.5 ps | sign-off `slack` |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | met in both modes, worst +1.6 ps (SRAM read address) | sign-off `slack` |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met, worst slew 318.7 ps at SS (limit 320) | sign-off `electrical` |
-| Port buffers | a buffer or pad at each switching port | every port, 0 meet logic directly | sign-off `electrical` |
-| Size | about 48,000 cells | 55,182 cells at synthesis, 55,516 placed, 62,930 routed (without fill and taps) | [Synthesis runs](runs/synthesis.rst) |
-| Outline, frozen | 1.5:1, west and east long | die 127.98 x 191.97 um, core 123.66 x 185.49 um | [Floorplan derivation](runs/floorplan.rst) |
-| Utilization | 46% at the start | 45.83% at floorplan, 51.58% routed | `make utilization` |
-| SLVT share | at most 35% of cells | 0.67% (426 of 63,710 cells) | `make slvt-share` |
-| Clock | arrival at port registers near the mean | `clk` mean 291 ps at SS, skew 48.7 ps; port registers within 24.0 ps of the mean (bound 58.8 ps); clock slew 25.4 ps at TT (bound 60 ps) | `make clock-report`, sign-off `clocks` |
-| Scan | full scan, 16 chains, per domain | 15 chains of 656 or 657 on `clk`, one of 556 on `cfg_clk`; shift passes on the routed netlist | `make scan-shift` |
-| Static IR drop | at most 3% per rail | 1.92% worst, on `VDD` (estimate: typical SRAM view) | sign-off `ir` |
-| Power | (none) | 92.5 mW on the `workload` run (estimate: typical SRAM view) | sign-off `power` |
-| Routing, DRC, LVS | clean | router 0 markers; sign-off routing, LVS (metal traced to pins, no device extraction on ASAP7) and DRC (52 of 260 windows drawn, stock-block rules not judged) pass | sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | `make test` |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | `make test` |
+| Target | Specification | Revision A (run 13) | Revision B (run 14) | Where |
+|---|---|---|---|---|
+| Request throughput | at least 0.99 flit per cycle | 1.00 | same RTL | bench `workload`, `stream9` |
+| Response throughput | at least 0.99 flit per cycle | 1.00 | same RTL | bench `workload` |
+| Request latency, zero load | at most 7 cycles | 6 | same RTL | bench `latency` |
+| Response latency, zero load | at most 4 cycles | 2 | same RTL | bench `latency` |
+| East budgets outside the block | A: 470 ps; B: 645 ps out, 590 ps in | 470 ps | 645 ps out, 590 ps in, every east port | constraints |
+| Setup at 850 MHz, SS, 5% OCV, 35 ps uncertainty | slack at least 0 | met in both modes, worst +10.5 ps | met at global route: worst +30.4 ps (func), +391.9 ps (shift); east ports +31.8 ps | sign-off `slack`; B: ECO report |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | met in both modes, worst +1.6 ps (SRAM read address) | met at global route: worst +11.3 ps in both modes | sign-off `slack`; B: ECO report |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met, worst slew 318.7 ps at SS (limit 320) | met at global route, not yet judged on extracted wires | sign-off `electrical`; B: ECO report |
+| Port buffers | a buffer or pad at each switching port | every port, 0 meet logic directly | every port | sign-off `electrical`; B: ECO |
+| Size | about 48,000 cells | 55,182 cells at synthesis, 55,516 placed, 62,930 routed (without fill and taps) | 63,787 (857 added) | [Synthesis runs](runs/synthesis.rst) |
+| Changed cells | B: at most 4% added, resized or moved | (none) | 1,578 of 62,930 (2.51%), none removed | ECO report |
+| Outline, frozen | 1.5:1, west and east long, die at most 24,570 um2 | die 127.98 x 191.97 um (24,568.3 um2), core 123.66 x 185.49 um | unchanged | [Floorplan derivation](runs/floorplan.rst) |
+| Utilization | 46% at the start | 45.83% at floorplan, 51.58% routed | not measured | `make utilization` |
+| SLVT share | at most 35% of cells | 0.67% (426 of 63,710 cells) | 480 SLVT cells of 63,787 at global route | `make slvt-share` |
+| Clock | arrival at port registers near the mean | `clk` mean 291 ps at SS, skew 48.7 ps; port registers within 24.0 ps of the mean (bound 58.8 ps); clock slew 25.4 ps at TT (bound 60 ps) | tree unchanged | `make clock-report`, sign-off `clocks` |
+| Scan | full scan, 16 chains, per domain | 15 chains of 656 or 657 on `clk`, one of 556 on `cfg_clk`; shift passes on the routed netlist | chains unchanged; not simulated | `make scan-shift` |
+| Static IR drop | at most 3% per rail | 1.92% worst, on `VDD` (estimate: typical SRAM view) | not measured | sign-off `ir` |
+| Power | (none) | 92.5 mW on the `workload` run (estimate: typical SRAM view) | not measured | sign-off `power` |
+| Routing, DRC, LVS | clean | router 0 markers; sign-off routing, LVS (metal traced to pins, no device extraction on ASAP7) and DRC (52 of 260 windows drawn, stock-block rules not judged) pass | not yet routed clean (44 markers in the last stopped route) | sign-off |
+| Equivalence | proved equal to the RTL | `equiv` proved; `rtl` 33,632 of 33,650 points proved, 18 on random runs | not run | sign-off `equiv`, `rtl` |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | same RTL | `make test` |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | same RTL | `make test` |
 
 ## Status
 
-The block is **signed off** for revision A: the whole `signoff run` on run 13 ended `SIGNOFF PASS honiton_noc: 27 passed` with an empty pending list, and the project's checks pass on the same database ([Sign-off runs](runs/signoff.rst)). `lock`, `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` had nothing to judge. Revision B is not signed off.
+Revision A is **signed off**: the whole `signoff run` on run 13 ended `SIGNOFF PASS honiton_noc: 27 passed` with an empty pending list, and the project's checks pass on the same database ([Sign-off runs](runs/signoff.rst)). `lock`, `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` had nothing to judge. Revision B is **not signed off**: its detailed route had not finished when this README was written ([Revision B ECO](runs/revision_b.rst)).
 
-Closed: the specification, the review table, the Murphi models of the token protocol, the full RTL at `FLOWS` = 16 (frozen), the testbench with twelve runs and its reference model, mutants and coverage (both in CI), the constraints for both modes, and the flow from the sources to a routed database, GDS and hand-off views with its checks. Run 13 puts a buffer at every port, which this version of `signoff` checks, and was the first run of `make signoff` as one command from a clean checkout ([Placement runs](runs/placement.rst), [Clock tree runs](runs/clock_tree.rst), [Routing runs](runs/routing.rst)). The revision B pin trial routed both pin maps without overflow ([Revision B pin trial](runs/pin_trial.rst)).
+Closed: the specification, the review table, the Murphi models of the token protocol, the full RTL at `FLOWS` = 16 (frozen), the testbench with twelve runs and its reference model, mutants and coverage (both in CI), the constraints for both modes and both revisions, and the flow from the sources to a routed database, GDS and hand-off views with its checks. Run 13 puts a buffer at every port, which this version of `signoff` checks, and was the first run of `make signoff` as one command from a clean checkout ([Placement runs](runs/placement.rst), [Clock tree runs](runs/clock_tree.rst), [Routing runs](runs/routing.rst)).
+
+Revision B, the change order, is a script on revision A's final database (`make revision-b`). It moves group 0's 656 pins to the north third with their port cells and a `BUFx4f` repeater each, repairs on global-route parasitics, and reroutes the changed nets together with every other net in the north third's port band or with wiring over a changed cell, 2.51% of the standard cells changed. Its global route has no overflow and meets setup (+30.4 ps worst, +81.9 ps on group 0's ports, +31.8 ps on the east ports) and hold (+11.3 ps) at the revised budgets, with every east input at 590 ps and every east output at 645 ps. The detailed route runs in a scratch session that holds every other net as special wiring, so that their wires cannot change, and the routed nets' wires are then copied back ([Revision B ECO](runs/revision_b.rst)). Its own sign-off configuration (`signoff/honiton_noc_rev_b.toml`) has the east limits and a `[frozen]` table against revision A's final database, and `scripts/frozen_compare.py` holds the supply wiring, every other pin and group 0's bit order.
 
 Open:
 
-* Revision B, the change order, is a script on revision A's final database (`make revision-b`) that stops after an incremental global route. On run 13's final database it moves group 0's 656 pins north with their port cells and a repeater each, changes 2.52% of the standard cells, and meets setup (+27.4 ps) and hold (+11.3 ps) at the revised budgets on global-route parasitics without overflow ([Revision B ECO to global route](runs/revision_b.rst)). A first detailed route of its database (`eco/revision_b_route.tcl`) kept the routed nets' wires but took as long a pass as a full route, and was stopped after two passes with 2,007 markers; 84 M1 spacing markers that it cannot move remain to be located. Extraction, sign-off with its own configuration and `[frozen]` table, and equivalence of revision B have not been run.
+* Revision B's route: the scratch route of the north third's port band stopped at 44 markers in pass 13: 23 where revision A's M2 wires of other nets cover the pins of new wire buffers, and 18 in one spot where legalization had packed the moved port cells and repeaters to 80% of the area. The ECO now keeps a free site beside every changed cell and also reroutes every net with M1 or M2 wiring over one (2.51% of cells changed, setup +30.4 ps and hold +11.3 ps at global route), and its route was running when this README was written. Its extraction, sign-off, equivalence on its netlist, hand-off views and pin list follow from `make signoff-b` once the route is clean.
+* `make signoff` now builds and signs off both revisions. It has not yet been run from a clean clone for both, so its wall time against the target of about five hours is not known, and release 1.0 has not been made.
+* Equivalence: on revision A, `rtl` proves 33,632 of 33,650 compare points. The other 18, bit 6 of each partition size in the fabric's copy of the configuration, rest on 64 random runs of 20,000 cycles. No accepted partition write reaches 64, so these flops read 0 from the first move after a fabric reset, but they have no reset, so the proof cannot take 0 as their start value. The 252 next-state proofs that read them assume that value. `equiv` is a full proof.
 * The timing ECO of revision A only swaps threshold voltages. The 934,810 router markers of run 11's resizing ECO were traced to extraction, which rewrites every wire in the session's database, so an ECO that routes must write its database from a session that never extracted ([Routing runs](runs/routing.rst)).
-* Hold at FF is thin: the worst path, an SRAM read address, has +1.6 ps at FF on extracted wires after a 12 ps margin at global route.
-* Two mutants survive in control logic (regs line 202, backbone line 343), both out of reach, and the line 451 mutant survives for flow 15 of S1 and S2, where no check that the interface supports was found ([Verification runs](runs/verification.rst)).
-* `signoff`'s `lock` check had nothing to compare in the clean checkout, which sits outside the project's folder. It passes in CI and in the bench run above.
+* Hold at FF is thin in revision A: the worst path, an SRAM read address, has +1.6 ps at FF on extracted wires after a 12 ps margin at global route.
+* Two mutants survive in control logic (regs line 202, backbone line 343), both out of reach, and the line 451 mutant survives for flow 15 of S1 and S2, where no check that the interface supports was found. The line 202 mutant needs a clock ratio below four to one, shown with a late-synchronizer mode of the bench (`make late-sync`), in which `drain` misses on the bench's own schedule ([Verification runs](runs/verification.rst)).
+* `signoff`'s `lock` check had nothing to compare in run 13's clean checkout, which sat outside the project's folder. It passes in CI.
 
 The block is one level, so flat timing across a hierarchy does not apply. The SRAM model `fakeregfile_64x64` has a typical timing view only, so every figure that rests on it (the SRAM paths, power and IR drop) is an estimate.
 
@@ -58,13 +65,14 @@ The tools are those of the machine: Yosys with read_slang, OpenROAD, Verilator, 
 |---|---|
 | `make test` | The test command that CI runs: `signoff run signoff/honiton_noc.toml --only lock,design,bench,mutants,coverage` |
 | `make ci` | Everything CI runs: the test command, the flow through global placement with its constraint, macro and supply checks, the early sign-off on the placed database, and the floorplan check (about 24 minutes) |
-| `make signoff` | Every result from the sources: the flow to GDS, the hand-off views, the whole sign-off run with `--record`, and the project's checks on the final database (4 h 20 min on 8 threads for run 13) |
-| `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `final` | The flow stage by stage, each saving a database in `build/flow/` and rerunning when its inputs change by content |
-| `make eco` | The timing ECO on the routed database: SLVT swaps on extracted wires, no new routing |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/handoff/` |
+| `make signoff` | Both revisions from the sources: revision A's flow to GDS, revision B's ECO, route, fill, extraction and stream, the hand-off views and pin list, each sign-off run with `--record` (`SIGNOFF_FLAGS` adds `--release`), and the project's checks on each final database; `make -j2 signoff` runs revision A's sign-off beside revision B's ECO |
+| `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `final` | Revision A stage by stage, each saving a database in `build/flow/` and rerunning when its inputs change by content |
+| `make eco` | Revision A's timing ECO on the routed database: SLVT swaps on extracted wires, no new routing |
+| `make revision-b` | Revision B on revision A's final database: the ECO to an incremental global route, the changed nets routed with every other net held, their wires copied back, then fill, extraction, timing and GDS |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of each revision in `build/handoff/rev_a/` and `rev_b/`, and the pin list of both |
 | `make pin-trial` | The revision B pin trial on the placed database |
-| `make revision-b` | The revision B ECO on the final database, up to an incremental global route, with timing in both modes on its global routes |
 | `make model` | The Murphi models of the token protocol (about 90 s); `make model-faults` runs their fault variants |
-| `make reset-xcheck`, `scan-shift`, `slvt-share`, `utilization`, `clock-report`, `check-floorplan` | The project's own checks, each seen to fail on a bad input ([Flow checks on bad inputs](runs/checks.rst)) |
+| `make reset-xcheck`, `scan-shift`, `slvt-share`, `utilization`, `clock-report`, `check-floorplan`, `frozen-compare`, `pin-list` | The project's own checks, each seen to fail on a bad input ([Flow checks on bad inputs](runs/checks.rst)) |
+| `make late-sync` | Every bench run with each synchronizer resolving a cycle late at random, outside sign-off |
 
 `build/` may be a link to a folder outside the checkout. Every result rebuilds from the committed files.

@@ -113,3 +113,30 @@ The port buffer check in ``flow/place.tcl``, which stops placement when a port s
 anything but one buffer, was seen to fail while the script was written. Its first version read the
 port's net from before ``insert_buffer``, which had moved the port to a new net, and placement
 stopped with ``place: no buffer at port test_mode``.
+
+Revision B comparison and pin list
+----------------------------------
+
+``scripts/frozen_compare.py`` compares revision B's final database with revision A's for what the
+change order freezes and sign-off's ``[frozen]`` table does not hold: the supply wiring, every pin
+but group 0's, group 0's bit order in the north third, the SRAM places, the outline, and at most 4%
+of the standard cells added, resized or moved, none removed. On the first revision B ECO database
+every item passed (1,587 of 62,930 cells changed, 2.52%). Two damaged copies of that database,
+written by a throwaway script, made it fail:
+
+=============================================  =====================================================================
+Input                                          Output
+=============================================  =====================================================================
+``mc_req_flit[0]`` moved up 0.144 um and one   ``frozen_compare: pins FAIL 1 moved or reshaped (mc_req_flit[0])``
+SRAM moved one site                            ``frozen_compare: sram FAIL 1 of 12 differ: ...``, exit status 1
+two group 0 pins swapped, one ``VDD`` shape    a failure line for each: ``group0`` (order differs from position 5),
+deleted, the core 0.54 um narrower, 1,000      ``supply`` (1 shape only in A), ``outline``, and ``cells`` (2,587
+more cells moved                               of 62,930 changed, 4.11%), exit status 1
+revision A against itself                      ``group0 FAIL 656 not on the west edge in the north third``
+a missing file, a file that is not a database  ``input FAIL``, exit status 1
+=============================================  =====================================================================
+
+A truncated database still stops OpenROAD itself (exit status 134) before the script can print a
+line, so make fails there too. ``scripts/pin_list.py`` counts the pins of each revision by edge and
+third and fails on an unreadable input in the same way. On run 13's final database and run 14's
+ECO database it lists 2,352 pins in each, with exactly group 0's 656 moved.

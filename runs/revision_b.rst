@@ -48,6 +48,10 @@ the same database read +10.8 ps.
 Ports and repeaters
 -------------------
 
+``revision_b_west.png`` beside this file is the west 40 um of run 14's last ECO database, drawn by
+``scripts/unit_picture.py``: cells coloured by unit and group 0's pins, marked G0, in the north
+third beside group 2's.
+
 Every group 0 pin moves by two thirds of the core height, about 124 um. The port registers stay
 where they are, on their clock leaves and scan chains. A port path has 671 ps for a buffer and a
 wire, while the registers' other side runs into the satellites with a whole cycle of logic, so the

@@ -109,16 +109,27 @@ proc legalize {cells_before} {
   }
 }
 
-# Wires of other nets on M1 and M2 over a changed cell, where they would block its pins. The router
-# holds every net that the ECO does not reroute, so these nets are rerouted too.
+# Wires of other nets on M1 and M2 over or beside a changed cell, or a cell with a pin on a net to
+# reroute, where they would block the pins that the router must reach. The router holds every net
+# that the ECO does not reroute, so these nets are rerouted too.
 proc covering_nets {cells dirty} {
+  foreach net [dict values $dirty] {
+    foreach iterm [$net getITerms] {
+      lappend cells [$iterm getInst]
+    }
+  }
   set grid 2000
+  set margin 100
   set buckets {}
-  foreach inst $cells {
+  foreach inst [lsort -unique $cells] {
     set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $grid}]} {$x <= [$box xMax] / $grid} {incr x} {
-      for {set y [expr {[$box yMin] / $grid}]} {$y <= [$box yMax] / $grid} {incr y} {
-        dict lappend buckets $x,$y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set x [expr {$x0 / $grid}]} {$x <= $x1 / $grid} {incr x} {
+      for {set y [expr {$y0 / $grid}]} {$y <= $y1 / $grid} {incr y} {
+        dict lappend buckets $x,$y [list $x0 $y0 $x1 $y1]
       }
     }
   }
@@ -474,7 +485,7 @@ foreach net [$block getNets] {
 note "port band: $strip_nets nets with wiring in the north third's port band"
 set covering [covering_nets [changed_cells $cells_before] $dirty]
 set dirty [dict merge $dirty $covering]
-note "covering: [dict size $covering] nets with wiring on M1 or M2 over a changed cell"
+note "covering: [dict size $covering] nets with wiring on M1 or M2 over or beside a cell to reach"
 set destroyed [reroute $dirty]
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $reports/revision_b_congestion_ports.rpt
 note "ports: [dict size $dirty] nets rerouted ($destroyed wires destroyed), overflow markers [overflow $reports/revision_b_congestion_ports.rpt]"
@@ -497,7 +508,7 @@ legalize $cells_repair
 set dirty [changed_nets $cells_repair $nets_repair]
 set covering [covering_nets [changed_cells $cells_repair] $dirty]
 set dirty [dict merge $dirty $covering]
-note "repair covering: [dict size $covering] nets with wiring on M1 or M2 over a changed cell"
+note "repair covering: [dict size $covering] nets with wiring on M1 or M2 over or beside a cell to reach"
 set destroyed [reroute $dirty]
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $reports/revision_b_congestion_repair.rpt
 set markers [overflow $reports/revision_b_congestion_repair.rpt]

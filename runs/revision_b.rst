@@ -288,12 +288,35 @@ with the changed nets, after the first round and again after repair.
 With those two changes the ECO changed 1,578 standard cells (857 added, 698 moved, 66 resized,
 2.51%), rerouted 236 covering nets in the first round and 566 after repair, and met setup (+30.4
 ps, east ports +31.8 ps, group 0's ports +81.9 ps) and hold (+11.3 ps) at global route without
-overflow or slew misses. Its scratch route was running when this record was written.
+overflow or slew misses. Its scratch route of 7,906 nets went as follows before it was stopped:
+
+=====  =======  ========  =====  =======  ========
+Pass   Markers  Time      Pass   Markers  Time
+=====  =======  ========  =====  =======  ========
+0      10,935   12.5 min  6      274      2.7 min
+1      3,801    13.4 min  7      172      3.0 min
+2      3,338    6.7 min   8      150      4.0 min
+3      949      7.0 min   9      126      4.2 min
+4      471      4.4 min   10     69       4.7 min
+5      367      3.3 min
+=====  =======  ========  =====  =======  ========
+
+Pass 5 already had half the markers of the port band's route at that pass. From pass 8 to pass 10,
+12 or 13 markers stayed between a routed net and a held one, at four places. Each is a pin of an
+unchanged cell on a rerouted net, next to a held wire that serves another pin of the same or the
+next cell. At ``_58491_`` (``OA222x2``) the rerouted ``net3490`` enters pin ``B1`` while
+``_07698_``'s held M2 jog to pin ``B2`` lies 90 nm below the cell, so the end-of-line keep-out
+fails. At ``_77118_`` a held M2 wire of ``_48386_`` runs 8.7 um along the row just over the
+cell, across the access to pin ``C`` of the rerouted ``net4010``. The router cannot reach such a
+pin without moving the held wire, so the run was stopped.
+
+The rule for covering nets therefore now takes every cell with a pin on a net to reroute, not only
+the changed cells, and looks 0.1 um beyond each cell's outline.
 
 Still open
 ----------
 
-* The scratch route of the last ECO, then the splice, the finish step and sign-off with
-  ``signoff/honiton_noc_rev_b.toml``, whose figures for timing on extracted wires, slew, DRC, LVS,
-  IR drop, ``frozen``, ``equiv`` and ``rtl`` are still missing.
+* The scratch route with the wider covering rule, then the splice, the finish step and sign-off
+  with ``signoff/honiton_noc_rev_b.toml``, whose figures for timing on extracted wires, slew, DRC,
+  LVS, IR drop, ``frozen``, ``equiv`` and ``rtl`` are still missing.
 * The wall time of ``make signoff`` for both revisions from a clean clone.

@@ -68,6 +68,8 @@ B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7
                                               pass 14
 14    ECO with a free site beside each        global route     +30.4       0           +11.3   0                63,787 cells
       changed cell, covering nets rerouted
+14    scratch route of 7,906 nets             stopped after                                              69     63,787 cells
+                                              pass 10
 ====  ======================================  ===============  ==========  ==========  ======  ========  =====  ===============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and

@@ -32,7 +32,7 @@ The RTL is frozen as of commit `d83d036`. The revision A column comes from run 1
 | Scan | full scan, 16 chains, per domain | 15 chains of 656 or 657 on `clk`, one of 556 on `cfg_clk`; shift passes on the routed netlist | chains unchanged; not simulated | `make scan-shift` |
 | Static IR drop | at most 3% per rail | 1.92% worst, on `VDD` (estimate: typical SRAM view) | not measured | sign-off `ir` |
 | Power | (none) | 92.5 mW on the `workload` run (estimate: typical SRAM view) | not measured | sign-off `power` |
-| Routing, DRC, LVS | clean | router 0 markers; sign-off routing, LVS (metal traced to pins, no device extraction on ASAP7) and DRC (52 of 260 windows drawn, stock-block rules not judged) pass | not yet routed clean (44 markers in the last stopped route) | sign-off |
+| Routing, DRC, LVS | clean | router 0 markers; sign-off routing, LVS (metal traced to pins, no device extraction on ASAP7) and DRC (52 of 260 windows drawn, stock-block rules not judged) pass | not yet routed clean (69 markers in the last stopped route, 12 of them against held wires) | sign-off |
 | Equivalence | proved equal to the RTL | `equiv` proved; `rtl` 33,632 of 33,650 points proved, 18 on random runs | not run | sign-off `equiv`, `rtl` |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | same RTL | `make test` |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | same RTL | `make test` |
@@ -47,7 +47,7 @@ Revision B, the change order, is a script on revision A's final database (`make 
 
 Open:
 
-* Revision B's route: the scratch route of the north third's port band stopped at 44 markers in pass 13: 23 where revision A's M2 wires of other nets cover the pins of new wire buffers, and 18 in one spot where legalization had packed the moved port cells and repeaters to 80% of the area. The ECO now keeps a free site beside every changed cell and also reroutes every net with M1 or M2 wiring over one (2.51% of cells changed, setup +30.4 ps and hold +11.3 ps at global route), and its route was running when this README was written. Its extraction, sign-off, equivalence on its netlist, hand-off views and pin list follow from `make signoff-b` once the route is clean.
+* Revision B's route: each scratch route so far stopped on markers that the held wires caused, and each cause was fixed in the ECO. The pin strip (172 shorts on group 0's new pins), the north third's port band (a stall at 479 markers), wire buffers under held M2 wires and a spot packed to 80% (44 markers), and last held wires beside pins of unchanged cells on rerouted nets (12 markers of 69 after pass 10). The ECO with the last fix was running when this README was written. Extraction, sign-off, equivalence on its netlist, hand-off views and the final pin list follow from `make signoff-b` once the route is clean.
 * `make signoff` now builds and signs off both revisions. It has not yet been run from a clean clone for both, so its wall time against the target of about five hours is not known, and release 1.0 has not been made.
 * Equivalence: on revision A, `rtl` proves 33,632 of 33,650 compare points. The other 18, bit 6 of each partition size in the fabric's copy of the configuration, rest on 64 random runs of 20,000 cycles. No accepted partition write reaches 64, so these flops read 0 from the first move after a fabric reset, but they have no reset, so the proof cannot take 0 as their start value. The 252 next-state proofs that read them assume that value. `equiv` is a full proof.
 * The timing ECO of revision A only swaps threshold voltages. The 934,810 router markers of run 11's resizing ECO were traced to extraction, which rewrites every wire in the session's database, so an ECO that routes must write its database from a session that never extracted ([Routing runs](runs/routing.rst)).

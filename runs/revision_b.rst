@@ -311,7 +311,12 @@ cell, across the access to pin ``C`` of the rerouted ``net4010``. The router can
 pin without moving the held wire, so the run was stopped.
 
 The rule for covering nets therefore now takes every cell with a pin on a net to reroute, not only
-the changed cells, and looks 0.1 um beyond each cell's outline.
+the changed cells, and looks 0.1 um beyond each cell's outline. With it the first round reroutes
+12,513 nets (4,818 in the port band and 5,727 covering nets besides the changed ones) and the
+repair round 3,034 (2,532 covering nets), without overflow. The cells, their places and the timing
+at global route are exactly those of the previous ECO (setup +30.4 ps, hold +11.3 ps, shift setup
++391.9 ps), and its ``[frozen]`` table is the same. Its scratch route was running when this record
+was written.
 
 Still open
 ----------

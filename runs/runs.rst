@@ -70,6 +70,8 @@ B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7
       changed cell, covering nets rerouted
 14    scratch route of 7,906 nets             stopped after                                              69     63,787 cells
                                               pass 10
+14    ECO, covering nets beside every cell    global route     +30.4       0           +11.3   0                63,787 cells
+      on a rerouted net
 ====  ======================================  ===============  ==========  ==========  ======  ========  =====  ===============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and

@@ -315,8 +315,9 @@ the changed cells, and looks 0.1 um beyond each cell's outline. With it the firs
 12,513 nets (4,818 in the port band and 5,727 covering nets besides the changed ones) and the
 repair round 3,034 (2,532 covering nets), without overflow. The cells, their places and the timing
 at global route are exactly those of the previous ECO (setup +30.4 ps, hold +11.3 ps, shift setup
-+391.9 ps), and its ``[frozen]`` table is the same. Its scratch route was running when this record
-was written.
++391.9 ps), and its ``[frozen]`` table is the same. Its scratch route holds 51,199 nets and routes
+15,320. It reported 16,986 markers after pass 0 (16.0 min), 6,265 after pass 1 (14.9 min) and
+5,323 after pass 2 (10.4 min), and was still running when this record was written.
 
 Still open
 ----------

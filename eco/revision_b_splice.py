@@ -51,6 +51,9 @@ def wire_signature(wire, junctions=True):
             item.append(decoder.getTechVia().getName())
         if opcode == decoder.VIA:
             item.append(decoder.getVia().getName())
+        if opcode == decoder.RULE:
+            rule = decoder.getRule()
+            item += [rule.getNonDefaultRule().getName(), rule.getLayer().getName()]
         if opcode == decoder.RECT:
             index = decoder.getJunctionId()
             item += [wire.getData(index + offset) for offset in range(4)]
@@ -74,6 +77,17 @@ def block_via(via):
     return copy
 
 
+def target_rule(rule, layer):
+    """The layer rule of the same non-default rule in the target database (the clock tree's root
+    nets are routed with one)"""
+    name = rule.getNonDefaultRule().getName()
+    found = block.findNonDefaultRule(name) or tech.findNonDefaultRule(name)
+    layer_rule = found.getLayerRule(layer) if found is not None else None
+    if layer_rule is None:
+        sys.exit(f"revision_b_splice: rule {name} on {layer.getName()} missing from the target")
+    return layer_rule
+
+
 def copy_wire(source, net):
     """Decode the scratch wire and encode it again on the target net, junctions renumbered"""
     encoder = odb.dbWireEncoder()
@@ -87,14 +101,18 @@ def copy_wire(source, net):
         if opcode in (decoder.PATH, decoder.JUNCTION, decoder.SHORT):
             layer = tech.findLayer(decoder.getLayer().getName())
             kind = decoder.getWireType()
+            junction = decoder.getJunctionValue() if opcode != decoder.PATH else None
+            rule = None
             if decoder.peek() == decoder.RULE:
-                sys.exit(f"revision_b_splice: {net.getName()} carries a routing rule")
+                decoder.next()
+                rule = target_rule(decoder.getRule(), layer)
+            arguments = [kind] if rule is None else [kind, rule]
             if opcode == decoder.PATH:
-                encoder.newPath(layer, kind)
+                encoder.newPath(layer, *arguments)
             elif opcode == decoder.JUNCTION:
-                encoder.newPath(junctions[decoder.getJunctionValue()], kind)
+                encoder.newPath(junctions[junction], *arguments)
             else:
-                encoder.newPathShort(junctions[decoder.getJunctionValue()], layer, kind)
+                encoder.newPathShort(junctions[junction], layer, *arguments)
         elif opcode == decoder.POINT:
             x, y = decoder.getPoint()
             junctions[index] = encoder.addPoint(x, y)

@@ -37,6 +37,10 @@ ci: test ci-flow early check-floorplan
 # runs beside revision B's ECO (make -j2 signoff). It takes hours and runs outside CI.
 # make signoff SIGNOFF_FLAGS="--record --release" for a release.
 SIGNOFF_FLAGS ?= --record
+# Cores of each sign-off run: revision A's runs beside revision B's router (12 threads), so that the
+# two take the machine's 15 cores; revision B's runs alone
+SIGNOFF_A_CORES ?= 3
+SIGNOFF_B_CORES ?= 12
 PROJECT_CHECKS := reset-xcheck scan-shift slvt-share utilization clock-report
 REVISION_B_CONFIG := signoff/honiton_noc_rev_b.toml
 
@@ -44,13 +48,13 @@ REVISION_B_CONFIG := signoff/honiton_noc_rev_b.toml
 signoff: signoff-a signoff-b
 
 signoff-a: $(FLOW_DIR)/6_final.gds handoff-a
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/honiton_noc; status=$$?; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_A_CORES) --out build/signoff/honiton_noc; status=$$?; \
 	  $(MAKE) -k project-checks CHECK_ODB=$(FLOW_DIR)/6_final.odb CLOCK_ODB=$(FLOW_DIR)/6_final.odb \
 	    CHECKS_DIR=build/checks/revision_a || status=1; \
 	  exit $$status
 
 signoff-b: $(FLOW_DIR)/revision_b_final.gds handoff-b pin-list
-	signoff run $(REVISION_B_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/honiton_noc_rev_b; status=$$?; \
+	signoff run $(REVISION_B_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_B_CORES) --out build/signoff/honiton_noc_rev_b; status=$$?; \
 	  $(MAKE) -k project-checks frozen-compare CHECK_ODB=$(FLOW_DIR)/revision_b_final.odb \
 	    CLOCK_ODB=$(FLOW_DIR)/revision_b_final.odb CHECKS_DIR=build/checks/revision_b || status=1; \
 	  exit $$status

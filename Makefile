@@ -35,7 +35,8 @@ ci: test ci-flow early check-floorplan
 # Every result from the sources: both revisions to GDS with their hand-off views, each sign-off run
 # with its figures recorded, and the project's own checks on each final database. Revision A's sign-off
 # runs beside revision B's ECO (make -j2 signoff). It takes hours and runs outside CI.
-# make signoff SIGNOFF_FLAGS="--record --release" for a release.
+# For a release, make signoff SIGNOFF_FLAGS=--release. signoff refuses --record with --release, since a
+# release compares its figures with the committed record.
 SIGNOFF_FLAGS ?= --record
 # Cores of each sign-off run: revision A's runs beside revision B's router (12 threads), so that the
 # two take the machine's 15 cores; revision B's runs alone

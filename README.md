@@ -65,7 +65,7 @@ The tools are those of the machine: Yosys with read_slang, OpenROAD, Verilator, 
 |---|---|
 | `make test` | The test command that CI runs: `signoff run signoff/honiton_noc.toml --only lock,design,bench,mutants,coverage` |
 | `make ci` | Everything CI runs: the test command, the flow through global placement with its constraint, macro and supply checks, the early sign-off on the placed database, and the floorplan check (about 24 minutes) |
-| `make signoff` | Both revisions from the sources: revision A's flow to GDS, revision B's ECO, route, fill, extraction and stream, the hand-off views and pin list, each sign-off run with `--record` (`SIGNOFF_FLAGS` adds `--release`), and the project's checks on each final database; `make -j2 signoff` runs revision A's sign-off beside revision B's ECO |
+| `make signoff` | Both revisions from the sources: revision A's flow to GDS, revision B's ECO, route, fill, extraction and stream, the hand-off views and pin list, each sign-off run with `--record` (`SIGNOFF_FLAGS=--release` for a release, which compares its figures with the committed record), and the project's checks on each final database; `make -j2 signoff` runs revision A's sign-off beside revision B's ECO |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `final` | Revision A stage by stage, each saving a database in `build/flow/` and rerunning when its inputs change by content |
 | `make eco` | Revision A's timing ECO on the routed database: SLVT swaps on extracted wires, no new routing |
 | `make revision-b` | Revision B on revision A's final database: the ECO to an incremental global route, the changed nets routed with every other net held, their wires copied back, then fill, extraction, timing and GDS |

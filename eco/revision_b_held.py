@@ -1,4 +1,5 @@
 # Revision B's changed nets routed in a scratch session, every other net held as special wiring
+import bisect
 import os
 import sys
 import time
@@ -72,6 +73,7 @@ def wire_boxes(wire):
 # Held nets: their wires become special wiring, which the router keeps and routes around
 held = 0
 held_boxes = 0
+held_shapes = {}
 for net in block.getNets():
     if net.isSpecial() or net.getName() in changed:
         continue
@@ -79,6 +81,7 @@ for net in block.getNets():
     if wire is None:
         continue
     segments, vias = wire_boxes(wire)
+    held_shapes[net.getName()] = (segments, vias)
     special = odb.dbSWire_create(net, "ROUTED")
     for layer, x0, y0, x1, y1 in segments:
         odb.dbSBox_create(special, layer, x0, y0, x1, y1, "NONE")
@@ -95,16 +98,81 @@ print(f"revision_b_held: {held} nets held ({held_boxes} shapes), {len(changed)} 
 
 # Guides of the changed nets from the incremental global route, then the router at the flow's layers
 design.evalTclString(f"read_guides {flow_dir}/revision_b_changed.guide")
-drc = os.path.join(reports, "revision_b_held_drc.rpt")
 design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
-end_iteration = os.environ.get("DROUTE_END_ITER")
-limit = f"-droute_end_iter {end_iteration} " if end_iteration else ""
-design.evalTclString(f"detailed_route {limit}-output_drc {drc} -drc_report_iter_step 1 -verbose 1")
+grid = block.getGCellGrid()
+grid_x = sorted(grid.getGridX())
+grid_y = sorted(grid.getGridY())
+die = block.getDieArea()
 
-unrouted = [name for name in changed
+
+def gcell_span(low, high, lines, end):
+    start = lines[max(bisect.bisect_right(lines, low) - 1, 0)]
+    index = bisect.bisect_right(lines, high)
+    return start, lines[index] if index < len(lines) else end
+
+
+def guides_from_shapes(net, segments, vias):
+    """One guide a layer over each gcell that the net's old wire crosses"""
+    boxes = set()
+    for layer, x0, y0, x1, y1 in segments:
+        boxes.add((layer.getName(), *gcell_span(x0, x1, grid_x, die.xMax()), *gcell_span(y0, y1, grid_y, die.yMax())))
+    for via, x, y in vias:
+        for layer in (via.getBottomLayer(), via.getTopLayer()):
+            boxes.add((layer.getName(), *gcell_span(x, x, grid_x, die.xMax()), *gcell_span(y, y, grid_y, die.yMax())))
+    tech_layers = block.getTech()
+    for name, x0, x1, y0, y1 in sorted(boxes):
+        layer = tech_layers.findLayer(name)
+        odb.dbGuide_create(net, layer, layer, odb.Rect(x0, y0, x1, y1), False)
+    return len(boxes)
+
+
+def held_in_markers(report):
+    names = set()
+    with open(report) as markers:
+        for line in markers:
+            if line.strip().startswith("srcs:"):
+                for source in line.split()[1:]:
+                    kind, _, name = source.partition(":")
+                    if kind == "net" and name in held_shapes and name not in released:
+                        names.add(name)
+    return sorted(names)
+
+
+# A held wire can stand where a routed net must reach a pin, beside a pin of the same cell. Such a
+# net is released after the first round: its special wiring goes, it gets guides over the gcells of
+# its old wire, and the router routes it with the others in the next round. The first round stops
+# after eight passes, by which the held wires' markers have settled (59 of 443 after pass 7 in the
+# first route that held every other net, and the same 55 from pass 8 to pass 10).
+first_passes = int(os.environ.get("DROUTE_END_ITER", "8"))
+released = []
+rounds = 3
+for round_number in range(1, rounds + 1):
+    drc = os.path.join(reports, f"revision_b_held_drc{'' if round_number == 1 else round_number}.rpt")
+    limit = f"-droute_end_iter {first_passes} " if round_number == 1 else ""
+    design.evalTclString(f"detailed_route {limit}-output_drc {drc} -drc_report_iter_step 1 -verbose 1")
+    markers = 0
+    with open(drc) as report:
+        markers = sum(1 for line in report if line.strip().startswith("bbox"))
+    release = held_in_markers(drc)
+    print(f"revision_b_held: round {round_number}, {markers} markers, {len(release)} held nets in them")
+    if not release or round_number == rounds:
+        break
+    guides = 0
+    for name in release:
+        net = block.findNet(name)
+        net.destroySWires()
+        net.clearSpecial()
+        guides += guides_from_shapes(net, *held_shapes[name])
+    released.extend(release)
+    print(f"revision_b_held: released {len(release)} nets ({guides} guides): {release[:10]}")
+
+with open(os.path.join(flow_dir, "revision_b_released_nets.txt"), "w") as listing:
+    listing.write("".join(f"{name}\n" for name in released))
+routed = sorted(changed) + released
+unrouted = [name for name in routed
             if block.findNet(name).getWire() is None
             and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
-print(f"revision_b_held: {len(unrouted)} changed nets without wires: {unrouted[:10]}")
+print(f"revision_b_held: {len(unrouted)} routed nets without wires: {unrouted[:10]}")
 odb.write_db(block.getDataBase(), os.path.join(flow_dir, "revision_b_held.odb"))
 print(f"revision_b_held: run time {(time.time() - started) / 60:.1f} min")
 if unrouted:

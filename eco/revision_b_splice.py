@@ -25,6 +25,8 @@ scratch_block = scratch.getChip().getBlock()
 
 with open(os.path.join(flow_dir, "revision_b_changed_nets.txt")) as listing:
     changed = listing.read().split()
+with open(os.path.join(flow_dir, "revision_b_released_nets.txt")) as listing:
+    released = listing.read().split()
 
 
 def wire_signature(wire, junctions=True):
@@ -133,8 +135,9 @@ def copy_wire(source, net):
     encoder.end()
 
 
-# Every other net's wire before the splice
-changed_set = set(changed)
+# Every other net's wire before the splice. A net that the scratch route released keeps revision A's
+# wire here until its new one is copied.
+changed_set = set(changed) | set(released)
 before = {}
 for net in block.getNets():
     if not net.isSpecial() and net.getName() not in changed_set and net.getWire() is not None:
@@ -142,11 +145,15 @@ for net in block.getNets():
 
 # The splice, each copy checked against its source
 copied = 0
-for name in changed:
+for name in changed + released:
     net = block.findNet(name)
     source = scratch_block.findNet(name)
     if net is None or source is None:
         sys.exit(f"revision_b_splice: {name} missing from a database")
+    if name in released:
+        if net.getWire() is None:
+            sys.exit(f"revision_b_splice: released net {name} has no wire of revision A")
+        odb.dbWire_destroy(net.getWire())
     if net.getWire() is not None:
         sys.exit(f"revision_b_splice: {name} already has a wire")
     if source.getWire() is None:
@@ -163,7 +170,7 @@ lost = [name for name in before if block.findNet(name).getWire() is None]
 altered = [name for name in before if name not in lost
            and wire_signature(block.findNet(name).getWire()) != before[name]]
 summary = [
-    f"splice: {copied} wires copied of {len(changed)} changed nets",
+    f"splice: {copied} wires copied of {len(changed)} changed nets and {len(released)} released by the scratch route",
     f"splice: {len(before)} other nets with wires, {len(lost)} lost and {len(altered)} altered",
     f"splice: run time {(time.time() - started) / 60:.1f} min",
 ]

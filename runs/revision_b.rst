@@ -319,10 +319,60 @@ at global route are exactly those of the previous ECO (setup +30.4 ps, hold +11.
 15,320. It reported 16,986 markers after pass 0 (16.0 min), 6,265 after pass 1 (14.9 min) and
 5,323 after pass 2 (10.4 min), and was still running when this record was written.
 
+The release run's route
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 15 (see Runs) built revision A again from a clean clone and ran this ECO and scratch route on its
+final database, with the scripts of commit ``b7bd419``. The ECO gave exactly the figures above
+(12,513 and 3,034 nets rerouted, 1,578 changed cells, setup +30.4 ps, hold +11.3 ps). The scratch
+route held 51,199 nets (952,316 shapes) and routed 15,320 on 12 threads, beside revision A's sign-off
+run on 3. Its passes, with the markers that involve a held net and those on M1 counted from the
+router's report of each pass (the first pass writes none):
+
+=====  =======  ========  ============  =====
+Pass   Markers  Time      Held net      M1
+=====  =======  ========  ============  =====
+0      21,067   17.4 min  (no report)
+1      6,455    17.9 min  2,024         10
+2      5,446    8.6 min   1,597         3
+3      1,520    8.1 min   150           0
+4      876      6.5 min   77            0
+5      661      4.9 min   70            0
+6      529      3.5 min   65            0
+7      443      4.4 min   64            0
+8      436      7.3 min   59            0
+9      226      4.9 min   59            0
+10     200      6.8 min   59            0
+=====  =======  ========  ============  =====
+
+The earlier stopped route of this ECO gave the same figures pass for pass as far as it went (pass
+4), so the route repeats at 12 threads. Of the 13 markers on M1, six in pass 1 were spacing
+markers between two nets at their pins, gone in pass 2, and the rest were the router's own recheck
+markers. The 84 M1 markers that stayed in place under the whole router did not appear.
+
+From pass 8 to pass 10, 55 of the 59 markers with a held net stood exactly in place, between 18
+pairs of nets with one held net in each. The five pairs that were looked at are the same case as
+in the route before: a rerouted net must reach a pin next to a held wire that serves another pin
+of the same cell. In each of them the rerouted net is a fanout net of about 20 loads whose driver
+did not change, so it is rerouted by a rule, not by a cell change (``net3490`` into
+``_58491_/B1``, against ``_07698_``'s held wire to ``_58491_/B2``). The covering rule looks at the cells of the nets that it starts
+from, so it does not see the cells that its own covering nets reach. The route was stopped in pass 11.
+
+Two wider rules were measured on the ECO database before anything was changed. Taking the covering
+rule once more over the cells of the covering nets adds 28,627 nets (43,947 to route, two thirds
+of the block), and a second and third round bring that to 66,403, every net of the block. Taking
+only held M1 and M2 wiring within 60 nm of a pin of a net to route adds 18,542 nets, and catches 11
+of the 12 stuck nets checked. Either would make the route a full route again.
+
+The scratch route therefore releases the held nets that stand in its markers. It stops the first
+round after eight passes, when the markers with a held net have settled, takes the special wiring
+of each such net away, gives the net guides over the gcells of its old wire, and runs the router
+again, up to three rounds. ``revision_b_released_nets.txt`` lists the released nets, and the splice
+replaces their revision A wires with the new ones and keeps checking every other net's wire.
+
 Still open
 ----------
 
-* The scratch route with the wider covering rule, then the splice, the finish step and sign-off
-  with ``signoff/honiton_noc_rev_b.toml``, whose figures for timing on extracted wires, slew, DRC,
+* The scratch route with released nets, then the splice, the finish step and sign-off with
+  ``signoff/honiton_noc_rev_b.toml``, whose figures for timing on extracted wires, slew, DRC,
   LVS, IR drop, ``frozen``, ``equiv`` and ``rtl`` are still missing.
-* The wall time of ``make signoff`` for both revisions from a clean clone.

@@ -111,18 +111,35 @@ def gcell_span(low, high, lines, end):
     return start, lines[index] if index < len(lines) else end
 
 
+def pin_shapes(net):
+    shapes = []
+    for iterm in net.getITerms():
+        for layer, box in iterm.getGeometries():
+            shapes.append((layer, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    for bterm in net.getBTerms():
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                shapes.append((box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return shapes
+
+
+# The router wants each pin's own shape under a guide on its layer (DRT-0215, DRT-0216), which
+# the old wire alone does not always give at a port or an SRAM pin
 def guides_from_shapes(net, segments, vias):
-    """One guide a layer over each gcell that the net's old wire crosses"""
+    """One guide a layer over each gcell that the net's old wire or one of its pins crosses"""
     boxes = set()
-    for layer, x0, y0, x1, y1 in segments:
+    for layer, x0, y0, x1, y1 in segments + pin_shapes(net):
         boxes.add((layer.getName(), *gcell_span(x0, x1, grid_x, die.xMax()), *gcell_span(y0, y1, grid_y, die.yMax())))
     for via, x, y in vias:
         for layer in (via.getBottomLayer(), via.getTopLayer()):
             boxes.add((layer.getName(), *gcell_span(x, x, grid_x, die.xMax()), *gcell_span(y, y, grid_y, die.yMax())))
+    pins = [(layer.getName(), x0, y0, x1, y1) for layer, x0, y0, x1, y1 in pin_shapes(net)]
     tech_layers = block.getTech()
     for name, x0, x1, y0, y1 in sorted(boxes):
         layer = tech_layers.findLayer(name)
-        odb.dbGuide_create(net, layer, layer, odb.Rect(x0, y0, x1, y1), False)
+        guide = odb.dbGuide_create(net, layer, layer, odb.Rect(x0, y0, x1, y1), False)
+        if any(pin[0] == name and pin[1] < x1 and pin[3] > x0 and pin[2] < y1 and pin[4] > y0 for pin in pins):
+            guide.setIsConnectedToTerm(True)
     return len(boxes)
 
 
@@ -150,7 +167,8 @@ for round_number in range(1, rounds + 1):
     drc = os.path.join(reports, f"revision_b_held_drc{'' if round_number == 1 else round_number}.rpt")
     limit = f"-droute_end_iter {first_passes} " if round_number == 1 else ""
     design.evalTclString(f"detailed_route {limit}-output_drc {drc} -drc_report_iter_step 1 -verbose 1")
-    markers = 0
+    if not os.path.exists(drc):
+        sys.exit(f"revision_b_held: round {round_number} of the router wrote no report")
     with open(drc) as report:
         markers = sum(1 for line in report if line.strip().startswith("bbox"))
     release = held_in_markers(drc)

@@ -370,6 +370,21 @@ of each such net away, gives the net guides over the gcells of its old wire, and
 again, up to three rounds. ``revision_b_released_nets.txt`` lists the released nets, and the splice
 replaces their revision A wires with the new ones and keeps checking every other net's wire.
 
+The first route with released nets repeated the passes above and ended its first round at 436
+markers after pass 8, with 18 held nets in them, the same 18. It released them with 484 guides, and
+the second round stopped at once::
+
+    [WARNING DRT-0216] Pin PIN/rsp1_flit[46] not covered by guide.
+    [ERROR DRT-0218] Guide is not connected to design for net rsp1_flit[46]
+
+The same came for ``rsp1_flit[92]`` and for an SRAM read data net at its ``rdata_out[29]`` pin. The
+old wire of each reaches its port or SRAM pin, but the router takes a pin as reached only by a
+guide that is marked as connected to a terminal. Each released net's guides now also cover its
+pins' own shapes, and every guide over a pin shape on its layer is so marked. A short test in the
+scratch session, with four of the released nets (the two ports, the SRAM net and ``_07698_``) as
+the only nets with guides, every other net held or left without guides, routed all four in three passes, with
+one marker in the first and none after. The whole route with this fix has not been run.
+
 Still open
 ----------
 

@@ -74,6 +74,8 @@ B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7
       on a rerouted net
 15    clean clone, ``make signoff``: every    routed, GDS      +10.5       0           +1.6              0      62,930 cells
       stage of run 13 again
+15    whole sign-off run with ``--release``   SIGNOFF PASS     +10.5       0           +1.6              0      DRC, LVS pass
+      in the clean clone
 15    revision B ECO as run 14's last         global route     +30.4       0           +11.3   0                63,787 cells
 15    scratch route of 15,320 nets            stopped in                                                 200    63,787 cells
                                               pass 11
@@ -101,9 +103,9 @@ project's checks, on 8 threads.
 
 Run 15 is ``make signoff`` in a clean clone of commit ``3e053da``, in a folder beside the
 project's, with an empty build folder and revision A's sign-off run taking ``--release``. Each
-stage of revision A gave run 13's figures, the project's checks passed, and revision B's ECO gave
-run 14's. Its scratch route was stopped in pass 11 on markers against held wires (Revision B
-ECO).
+stage of revision A gave run 13's figures, its sign-off run ended SIGNOFF PASS with every figure
+equal to run 13's record, the project's checks passed, and revision B's ECO gave run 14's. Its
+scratch route was stopped in pass 11 on markers against held wires (Revision B ECO).
 
 Run 14 is revision B on run 13's final database, with every east port at the revised budgets. Its
 first ECO rerouted the changed nets and the pin strip beside group 0's new pins, and its scratch

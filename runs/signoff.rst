@@ -177,3 +177,27 @@ rules that stock blocks break too, LVS traced the metal to the pins, ``rtl`` res
 for 18 compare points, ``equiv`` and ``rtl`` compare with ``scan_en`` and ``test_mode`` at 0, and
 the power and drop figures rest on the SRAM's typical view. ``record`` wrote the run's 18 figures to
 ``signoff.csv``.
+
+Run 15, release
+---------------
+
+Run 15 rebuilt revision A in a clean clone beside the project's folder (Runs), and its sign-off run
+was ``signoff run signoff/honiton_noc.toml --release`` on 3 cores, beside revision B's scratch
+route. ``signoff`` refuses ``--record`` with ``--release``::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+so the release run compares its figures with run 13's record instead of writing them. It ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS honiton_noc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``lock`` compared the project's copy of the locked limits with the lock and found it equal, which
+run 13's checkout could not do. ``record`` found each of run 13's 18 recorded figures again, to the digits printed (setup +10.5
+ps, hold +1.6 ps, 92.5 mW, 488,010 um of wire, 55,182 cells at synthesis). The mutants (30 of 30,
+18 of 20 in control logic, the same two survivors), coverage (99.2% of lines, 98.2% of branches),
+the worst static drop (1.92% on ``VDD``), the worst slew (318.7 ps) and the clock figures are
+those of run 13, and the notes are the same. The run took 3 hours 20 minutes on 3 cores, of which
+the timing audit of the two modes took about two hours. The project's checks passed on the same
+database.

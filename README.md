@@ -10,7 +10,7 @@ The plan is in [Honiton-NoC plan](doc/plan.rst), the ports and registers in [Hon
 
 ## Targets and results
 
-The RTL is frozen as of commit `d83d036`. The revision A column comes from run 13 ([Runs](runs/runs.rst)), which `make signoff` built from a clean checkout of commit `33d73c9` in an empty build folder: the flow from synthesis to GDS, the hand-off views, the whole `signoff run --record` ([Sign-off runs](runs/signoff.rst), figures in [runs/signoff.csv](runs/signoff.csv)) and the project's checks. The mutant figures come from `signoff run --only lock,design,bench,mutants,coverage` on the bench of commit `01a071a`. Run 15, `make signoff` in a clean clone of commit `3e053da` beside the project's folder, rebuilt revision A with the same figures as run 13 at every stage, from placement to the final database (setup +10.5 ps, hold +1.6 ps, 62,930 cells, 426 SLVT), and repeated revision B's ECO exactly. The revision B column comes from that ECO, timed at global route; its sign-off figures are not yet measured.
+The RTL is frozen as of commit `d83d036`. The revision A column comes from run 13 ([Runs](runs/runs.rst)), which `make signoff` built from a clean checkout of commit `33d73c9` in an empty build folder: the flow from synthesis to GDS, the hand-off views, the whole `signoff run --record` ([Sign-off runs](runs/signoff.rst), figures in [runs/signoff.csv](runs/signoff.csv)) and the project's checks. The mutant and coverage figures come from run 15's sign-off run, on the bench of commit `3e053da`. Run 15, `make signoff` in a clean clone of commit `3e053da` beside the project's folder, rebuilt revision A with the same figures as run 13 at every stage, from placement to the final database (setup +10.5 ps, hold +1.6 ps, 62,930 cells, 426 SLVT), and repeated revision B's ECO exactly. The revision B column comes from that ECO, timed at global route; its sign-off figures are not yet measured.
 
 | Target | Specification | Revision A (run 13) | Revision B (run 14) | Where |
 |---|---|---|---|---|
@@ -32,14 +32,14 @@ The RTL is frozen as of commit `d83d036`. The revision A column comes from run 1
 | Scan | full scan, 16 chains, per domain | 15 chains of 656 or 657 on `clk`, one of 556 on `cfg_clk`; shift passes on the routed netlist | chains unchanged; not simulated | `make scan-shift` |
 | Static IR drop | at most 3% per rail | 1.92% worst, on `VDD` (estimate: typical SRAM view) | not measured | sign-off `ir` |
 | Power | (none) | 92.5 mW on the `workload` run (estimate: typical SRAM view) | not measured | sign-off `power` |
-| Routing, DRC, LVS | clean | router 0 markers; sign-off routing, LVS (metal traced to pins, no device extraction on ASAP7) and DRC (52 of 260 windows drawn, stock-block rules not judged) pass | not yet routed clean (69 markers in the last stopped route, 12 of them against held wires) | sign-off |
+| Routing, DRC, LVS | clean | router 0 markers; sign-off routing, LVS (metal traced to pins, no device extraction on ASAP7) and DRC (52 of 260 windows drawn, stock-block rules not judged) pass | not yet routed clean (run 15's route stopped at 200 markers in pass 11, 59 of them against held wires) | sign-off |
 | Equivalence | proved equal to the RTL | `equiv` proved; `rtl` 33,632 of 33,650 points proved, 18 on random runs | not run | sign-off `equiv`, `rtl` |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | same RTL | `make test` |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | same RTL | `make test` |
 
 ## Status
 
-Revision A is **signed off**: the whole `signoff run` on run 13 ended `SIGNOFF PASS honiton_noc: 27 passed` with an empty pending list, and the project's checks pass on the same database ([Sign-off runs](runs/signoff.rst)). `lock`, `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` had nothing to judge. Revision B is **not signed off**: it has no clean detailed route yet ([Revision B ECO](runs/revision_b.rst)).
+Revision A is **signed off**: the whole `signoff run` on run 13 ended `SIGNOFF PASS honiton_noc: 27 passed` with an empty pending list, and the project's checks pass on the same database ([Sign-off runs](runs/signoff.rst)). In run 15, a clean clone beside the project's folder rebuilt it with the same figures, and `signoff run --release` ended `SIGNOFF PASS honiton_noc: 29 passed`, with `lock` compared against the lock and all 18 recorded figures found again. `frozen`, `antenna`, `rebuilt`, `levels` and `faults` had nothing to judge. Revision B is **not signed off**: it has no clean detailed route yet ([Revision B ECO](runs/revision_b.rst)).
 
 Closed: the specification, the review table, the Murphi models of the token protocol, the full RTL at `FLOWS` = 16 (frozen), the testbench with twelve runs and its reference model, mutants and coverage (both in CI), the constraints for both modes and both revisions, and the flow from the sources to a routed database, GDS and hand-off views with its checks. Run 13 puts a buffer at every port, which this version of `signoff` checks, and was the first run of `make signoff` as one command from a clean checkout ([Placement runs](runs/placement.rst), [Clock tree runs](runs/clock_tree.rst), [Routing runs](runs/routing.rst)).
 
@@ -47,13 +47,12 @@ Revision B, the change order, is a script on revision A's final database (`make 
 
 Open:
 
-* Revision B's route: each scratch route so far stopped on markers that the held wires caused. The pin strip (172 shorts on group 0's new pins), the north third's port band (a stall at 479 markers), wire buffers under held M2 wires and a spot packed to 80% (44 markers) were fixed in the ECO. Held wires beside pins that rerouted nets must reach are not: run 15's route of 15,320 nets fell from 21,067 markers to 200 in 11 passes, but 55 markers between 18 pairs of a routed and a held net stood in place from pass 8 on. A wider covering rule would reroute two thirds of the block, so the scratch route now releases the held nets in its markers after eight passes and routes them in a further round. That route was running when this README was written. Extraction, sign-off, equivalence on its netlist, hand-off views and the final pin list follow from `make signoff-b` once the route is clean.
-* Release 1.0 has not been made. Run 15 was started as the release run (`make -j2 signoff` in a clean clone in an empty build folder), but `signoff` refuses `--record` together with `--release`, since a release compares its figures with the committed record, so revision A's sign-off run stopped at once. Make ended after 158 minutes, once revision B's ECO beside it had finished, with revision A built to GDS, its hand-off views written and its project checks passed. `make signoff SIGNOFF_FLAGS=--release` then went on in the same folder at commit `b7bd419`, which changes only the Makefile's comment and this README, and redid no stage. Its revision B route was stopped as above, so the wall time of one whole `make signoff` is still not known.
+* Revision B's route: each scratch route so far stopped on markers that the held wires caused. The pin strip (172 shorts on group 0's new pins), the north third's port band (a stall at 479 markers), wire buffers under held M2 wires and a spot packed to 80% (44 markers) were fixed in the ECO. Held wires beside pins that rerouted nets must reach are not: run 15's route of 15,320 nets fell from 21,067 markers to 200 in 11 passes, but 55 markers between 18 pairs of a routed and a held net stood in place from pass 8 on. A wider covering rule would reroute two thirds of the block, so the scratch route now releases the held nets in its markers after eight passes and routes them in a further round. Its first run stopped in the second round, because the router takes a port or SRAM pin as reached only under a guide marked as connected to it (DRT-0218). The released nets' guides now cover their pins so marked, which routed four of them clean in a short test. The whole route with that fix has not been run. Extraction, sign-off, equivalence on its netlist, hand-off views and the final pin list follow from `make signoff-b` once the route is clean.
+* Release 1.0 has not been made. Run 15 was started as the release run (`make -j2 signoff` in a clean clone in an empty build folder), but `signoff` refuses `--record` together with `--release`, since a release compares its figures with the committed record, so revision A's sign-off run stopped at once. Make ended after 158 minutes, once revision B's ECO beside it had finished, with revision A built to GDS, its hand-off views written and its project checks passed. `make signoff SIGNOFF_FLAGS=--release` then went on in the same folder at commit `b7bd419`, which changes only the Makefile's comment and this README, and redid no stage. Revision A's `--release` sign-off passed there after 3 hours 20 minutes on 3 cores. Its revision B route was stopped as above, so revision B has neither its `--record` run nor its release run, and the wall time of one whole `make signoff` is still not known.
 * Equivalence: on revision A, `rtl` proves 33,632 of 33,650 compare points. The other 18, bit 6 of each partition size in the fabric's copy of the configuration, rest on 64 random runs of 20,000 cycles. No accepted partition write reaches 64, so these flops read 0 from the first move after a fabric reset, but they have no reset, so the proof cannot take 0 as their start value. The 252 next-state proofs that read them assume that value. `equiv` is a full proof.
 * The timing ECO of revision A only swaps threshold voltages. The 934,810 router markers of run 11's resizing ECO were traced to extraction, which rewrites every wire in the session's database, so an ECO that routes must write its database from a session that never extracted ([Routing runs](runs/routing.rst)).
 * Hold at FF is thin in revision A: the worst path, an SRAM read address, has +1.6 ps at FF on extracted wires after a 12 ps margin at global route.
 * Two mutants survive in control logic (regs line 202, backbone line 343), both out of reach, and the line 451 mutant survives for flow 15 of S1 and S2, where no check that the interface supports was found. The line 202 mutant needs a clock ratio below four to one, shown with a late-synchronizer mode of the bench (`make late-sync`), in which `drain` misses on the bench's own schedule ([Verification runs](runs/verification.rst)).
-* `signoff`'s `lock` check had nothing to compare in run 13's clean checkout, which sat outside the project's folder. It passes in CI.
 
 The block is one level, so flat timing across a hierarchy does not apply. The SRAM model `fakeregfile_64x64` has a typical timing view only, so every figure that rests on it (the SRAM paths, power and IR drop) is an estimate.
 

@@ -1,5 +1,6 @@
 # Revision B's changed nets routed in a scratch session, every other net held as special wiring
 import bisect
+import json
 import os
 import sys
 import time
@@ -13,13 +14,23 @@ platform = "/opt/orfs/flow/platforms/asap7"
 threads = int(os.environ.get("FLOW_THREADS", "8"))
 started = time.time()
 
-# The detailed router crashed on a database read back from .odb, so the scratch session reads the DEF
+# Each round of the router runs in a process of its own: in a second detailed_route of one session the
+# router kept the first round's pin access, which has none for the ports and SRAM pins of nets that were
+# held in the first round (DRT-0216, then DRT-0218 in the release run's route). The first round reads
+# the export's DEF; a later round reads the DEF that the round before it wrote, with the released nets'
+# guides from its listing. The detailed router crashed on a database read back from .odb, hence the DEF.
+round_number = int(os.environ.get("REVISION_B_ROUND", "1"))
+last_round = 3
+if not 1 <= round_number <= last_round:
+    sys.exit(f"revision_b_held: no round {round_number}")
+round_def = os.path.join(flow_dir, "revision_b_held.def" if round_number == 1 else f"revision_b_round{round_number - 1}.def")
+released_listing = os.path.join(flow_dir, "revision_b_released.json")
 tech = Tech()
 tech.readLef(f"{platform}/lef/asap7_tech_1x_201209.lef")
 for name in ("asap7sc7p5t_28_L_1x_220121a", "asap7sc7p5t_28_SL_1x_220121a", "fakeregfile_64x64"):
     tech.readLef(f"{platform}/lef/{name}.lef")
 design = Design(tech)
-design.readDef(os.path.join(flow_dir, "revision_b_held.def"))
+design.readDef(round_def)
 block = design.getBlock()
 design.evalTclString(f"set_thread_count {threads}")
 
@@ -70,18 +81,23 @@ def wire_boxes(wire):
     return segments, vias
 
 
-# Held nets: their wires become special wiring, which the router keeps and routes around
+# Held nets: their wires become special wiring, which the router keeps and routes around. A later
+# round reads them as special nets from the DEF of the round before it.
 held = 0
 held_boxes = 0
-held_shapes = {}
+held_nets = set()
 for net in block.getNets():
-    if net.isSpecial() or net.getName() in changed:
+    if net.getName() in changed:
+        continue
+    if net.isSpecial():
+        if round_number > 1 and net.getSigType() not in ("POWER", "GROUND"):
+            held_nets.add(net.getName())
+            held_boxes += sum(len(special.getWires()) for special in net.getSWires())
         continue
     wire = net.getWire()
-    if wire is None:
+    if wire is None or round_number > 1:
         continue
     segments, vias = wire_boxes(wire)
-    held_shapes[net.getName()] = (segments, vias)
     special = odb.dbSWire_create(net, "ROUTED")
     for layer, x0, y0, x1, y1 in segments:
         odb.dbSBox_create(special, layer, x0, y0, x1, y1, "NONE")
@@ -90,11 +106,16 @@ for net in block.getNets():
     held_boxes += len(segments) + len(vias)
     odb.dbWire_destroy(wire)
     net.setSpecial()
-    held += 1
+    held_nets.add(net.getName())
 missing = [name for name in changed if block.findNet(name) is None]
 if missing:
     sys.exit(f"revision_b_held: changed nets not in the DEF: {missing[:10]}")
-print(f"revision_b_held: {held} nets held ({held_boxes} shapes), {len(changed)} to route")
+released = {}
+if round_number > 1:
+    with open(released_listing) as listing:
+        released = json.load(listing)
+print(f"revision_b_held: round {round_number} from {os.path.basename(round_def)}, {len(held_nets)} nets held "
+      f"({held_boxes} shapes), {len(changed)} changed and {len(released)} released nets to route")
 
 # Guides of the changed nets from the incremental global route, then the router at the flow's layers
 design.evalTclString(f"read_guides {flow_dir}/revision_b_changed.guide")
@@ -123,24 +144,58 @@ def pin_shapes(net):
     return shapes
 
 
+def held_boxes_of(net):
+    """The held net's special wiring: segments by layer, and vias by their two metal layers"""
+    segments = []
+    vias = []
+    for special in net.getSWires():
+        for box in special.getWires():
+            if box.isVia():
+                via = box.getTechVia() or box.getBlockVia()
+                x, y = box.getViaXY()
+                vias.append((via, x, y))
+            else:
+                segments.append((box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return segments, vias
+
+
 # The router wants each pin's own shape under a guide on its layer (DRT-0215, DRT-0216), which
 # the old wire alone does not always give at a port or an SRAM pin
-def guides_from_shapes(net, segments, vias):
-    """One guide a layer over each gcell that the net's old wire or one of its pins crosses"""
+def guide_boxes(net):
+    """One guide a layer over each gcell that the net's held wire or one of its pins crosses, marked
+    as connected to the terminal where it covers a pin shape on its layer"""
+    segments, vias = held_boxes_of(net)
     boxes = set()
     for layer, x0, y0, x1, y1 in segments + pin_shapes(net):
+        # A guide on a cut layer stops the router (DRT-0229, split_indices is empty on V1)
+        if layer.getType() != "ROUTING":
+            continue
         boxes.add((layer.getName(), *gcell_span(x0, x1, grid_x, die.xMax()), *gcell_span(y0, y1, grid_y, die.yMax())))
     for via, x, y in vias:
         for layer in (via.getBottomLayer(), via.getTopLayer()):
             boxes.add((layer.getName(), *gcell_span(x, x, grid_x, die.xMax()), *gcell_span(y, y, grid_y, die.yMax())))
-    pins = [(layer.getName(), x0, y0, x1, y1) for layer, x0, y0, x1, y1 in pin_shapes(net)]
-    tech_layers = block.getTech()
+    pins = [(layer.getName(), x0, y0, x1, y1) for layer, x0, y0, x1, y1 in pin_shapes(net) if layer.getType() == "ROUTING"]
+    guides = []
     for name, x0, x1, y0, y1 in sorted(boxes):
-        layer = tech_layers.findLayer(name)
+        connected = any(pin[0] == name and pin[1] < x1 and pin[3] > x0 and pin[2] < y1 and pin[4] > y0 for pin in pins)
+        guides.append([name, x0, y0, x1, y1, connected])
+    return guides
+
+
+def create_guides(net, guides):
+    for name, x0, y0, x1, y1, connected in guides:
+        layer = block.getTech().findLayer(name)
         guide = odb.dbGuide_create(net, layer, layer, odb.Rect(x0, y0, x1, y1), False)
-        if any(pin[0] == name and pin[1] < x1 and pin[3] > x0 and pin[2] < y1 and pin[4] > y0 for pin in pins):
+        if connected:
             guide.setIsConnectedToTerm(True)
-    return len(boxes)
+
+
+# Nets released by the rounds before this one: guides over their old wire and pins
+for name, guides in released.items():
+    net = block.findNet(name)
+    if net is None or net.isSpecial():
+        sys.exit(f"revision_b_held: released net {name} is not a routable net in {os.path.basename(round_def)}")
+    create_guides(net, guides)
 
 
 def held_in_markers(report):
@@ -150,43 +205,49 @@ def held_in_markers(report):
             if line.strip().startswith("srcs:"):
                 for source in line.split()[1:]:
                     kind, _, name = source.partition(":")
-                    if kind == "net" and name in held_shapes and name not in released:
+                    if kind == "net" and name in held_nets:
                         names.add(name)
     return sorted(names)
 
 
 # A held wire can stand where a routed net must reach a pin, beside a pin of the same cell. Such a
-# net is released after the first round: its special wiring goes, it gets guides over the gcells of
-# its old wire, and the router routes it with the others in the next round. The first round stops
-# after eight passes, by which the held wires' markers have settled (59 of 443 after pass 7 in the
-# first route that held every other net, and the same 55 from pass 8 to pass 10).
+# net is released after a round: its special wiring goes, it gets guides over the gcells of its old
+# wire, and the next round routes it with the others, the nets routed before it kept as they are for
+# the router's first three passes. The first round stops after eight passes, by which the held wires'
+# markers have settled (59 of 443 after pass 7 in the first route that held every other net, and the
+# same 55 from pass 8 to pass 10).
 first_passes = int(os.environ.get("DROUTE_END_ITER", "8"))
-released = []
-rounds = 3
-for round_number in range(1, rounds + 1):
-    drc = os.path.join(reports, f"revision_b_held_drc{'' if round_number == 1 else round_number}.rpt")
-    limit = f"-droute_end_iter {first_passes} " if round_number == 1 else ""
-    design.evalTclString(f"detailed_route {limit}-output_drc {drc} -drc_report_iter_step 1 -verbose 1")
-    if not os.path.exists(drc):
-        sys.exit(f"revision_b_held: round {round_number} of the router wrote no report")
-    with open(drc) as report:
-        markers = sum(1 for line in report if line.strip().startswith("bbox"))
-    release = held_in_markers(drc)
-    print(f"revision_b_held: round {round_number}, {markers} markers, {len(release)} held nets in them")
-    if not release or round_number == rounds:
-        break
+drc = os.path.join(reports, f"revision_b_held_drc{'' if round_number == 1 else round_number}.rpt")
+if os.path.exists(drc):
+    os.remove(drc)
+limit = f"-droute_end_iter {first_passes} " if round_number == 1 else ""
+design.evalTclString(f"detailed_route {limit}-output_drc {drc} -drc_report_iter_step 1 -verbose 1")
+if not os.path.exists(drc):
+    sys.exit(f"revision_b_held: round {round_number} of the router wrote no report")
+with open(drc) as report:
+    markers = sum(1 for line in report if line.strip().startswith("bbox"))
+release = held_in_markers(drc)
+print(f"revision_b_held: round {round_number}, {markers} markers, {len(release)} held nets in them")
+
+if release and round_number < last_round:
     guides = 0
     for name in release:
         net = block.findNet(name)
+        released[name] = guide_boxes(net)
+        guides += len(released[name])
         net.destroySWires()
         net.clearSpecial()
-        guides += guides_from_shapes(net, *held_shapes[name])
-    released.extend(release)
-    print(f"revision_b_held: released {len(release)} nets ({guides} guides): {release[:10]}")
+    next_def = os.path.join(flow_dir, f"revision_b_round{round_number}.def")
+    design.evalTclString(f"write_def {next_def}")
+    with open(released_listing, "w") as listing:
+        json.dump(released, listing)
+    print(f"revision_b_held: released {len(release)} nets ({guides} guides) for round {round_number + 1}: {release[:10]}")
+    print(f"revision_b_held: run time {(time.time() - started) / 60:.1f} min")
+    sys.exit(0)
 
 with open(os.path.join(flow_dir, "revision_b_released_nets.txt"), "w") as listing:
-    listing.write("".join(f"{name}\n" for name in released))
-routed = sorted(changed) + released
+    listing.write("".join(f"{name}\n" for name in sorted(released)))
+routed = sorted(changed) + sorted(released)
 unrouted = [name for name in routed
             if block.findNet(name).getWire() is None
             and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]

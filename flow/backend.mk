@@ -131,10 +131,17 @@ $(FLOW_DIR)/revision_b_held.inputs: $(FLOW_DIR)/revision_b.odb eco/revision_b_ro
     $(REVISION_B_OPEN) FORCE
 	$(call back_inputs,route)
 
+# Each round of the router in a process of its own; a round that releases held nets writes the DEF
+# that the next one reads, and the last round writes the database
 $(FLOW_DIR)/revision_b_held.odb: $(FLOW_DIR)/revision_b_held.inputs | $(FLOW_LIBS)
 	REVISION_B_STEP=export $(call back_run,eco/revision_b_route.tcl,revision_b_export)
-	$(call python_run,eco/revision_b_held.py,revision_b_held)
-	@grep "^revision_b_held:" $(FLOW_DIR)/revision_b_held.log
+	rm -f $@ $(FLOW_DIR)/revision_b_round*.def $(FLOW_DIR)/revision_b_released.json $(FLOW_DIR)/revision_b_held_*.log
+	for round in 1 2 3; do \
+	  log=revision_b_held$$([ $$round = 1 ] || echo _$$round); \
+	  REVISION_B_ROUND=$$round $(call python_run,eco/revision_b_held.py,$$log); \
+	  grep "^revision_b_held:" $(FLOW_DIR)/$$log.log; \
+	  [ -f $@ ] && break; \
+	done; test -f $@ || { echo "revision_b_held: no round wrote $@"; exit 1; }
 
 $(FLOW_DIR)/revision_b_route.inputs: $(FLOW_DIR)/revision_b_held.odb eco/revision_b_splice.py FORCE
 	$(call back_inputs,route)

@@ -378,12 +378,30 @@ the second round stopped at once::
     [ERROR DRT-0218] Guide is not connected to design for net rsp1_flit[46]
 
 The same came for ``rsp1_flit[92]`` and for an SRAM read data net at its ``rdata_out[29]`` pin. The
-old wire of each reaches its port or SRAM pin, but the router takes a pin as reached only by a
-guide that is marked as connected to a terminal. Each released net's guides now also cover its
-pins' own shapes, and every guide over a pin shape on its layer is so marked. A short test in the
-scratch session, with four of the released nets (the two ports, the SRAM net and ``_07698_``) as
-the only nets with guides, every other net held or left without guides, routed all four in three passes, with
-one marker in the first and none after. The whole route with this fix has not been run.
+first reading, that the router takes a pin as reached only under a guide marked as connected to a
+terminal, was wrong. Each released net's guides were made to cover its pins' own shapes and marked
+so, and a short test in a new scratch session, with four of the released nets (the two ports, the
+SRAM net and ``_07698_``) as the only nets with guides, routed all four in three passes, with one
+marker in the first and none after. But the next whole route (commit ``e78baaf``, 12 threads)
+repeated the first round to the marker (436 after pass 8, the same 18 nets, now 527 guides) and
+stopped in the second round in the same way, with three ``DRT-0229`` errors (``genGuides_split
+split_indices is empty on V1``) before it.
+
+The difference between the test and the route is the session. The router's check that a pin is
+covered looks for one of the pin's access points under a guide, and the second ``detailed_route`` of
+one session found the pin access of the first: both rounds report 3,092 pins and 132 SRAM access
+points, although the second had two ports and an SRAM pin more on nets to route. In the first round
+those nets were held, so their port and SRAM pins got no access point, and no guide can cover one.
+Standard cell pins take their access from the cell's pattern, which is why only port and SRAM pins
+failed.
+
+Each round of the router therefore now runs in a process of its own. A round that releases held nets
+writes the scratch block as DEF (held nets as special wiring, routed nets with their wires, released
+nets with none) and the released nets' guides to ``revision_b_released.json``, and make starts the
+next round on them. Writing the held nets' special wiring to DEF and reading it back gives the same
+952,316 shapes, net for net (a probe on this ECO's export). In a round after the first, the nets
+that an earlier round routed have wires, and by its sources the router keeps such wires in its
+first three passes and routes only the nets without them, then repairs markers as usual.
 
 Still open
 ----------

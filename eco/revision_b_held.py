@@ -198,14 +198,14 @@ for name, guides in released.items():
     create_guides(net, guides)
 
 
-def held_in_markers(report):
+def nets_in_markers(report, nets):
     names = set()
     with open(report) as markers:
         for line in markers:
             if line.strip().startswith("srcs:"):
                 for source in line.split()[1:]:
                     kind, _, name = source.partition(":")
-                    if kind == "net" and name in held_nets:
+                    if kind == "net" and name in nets:
                         names.add(name)
     return sorted(names)
 
@@ -216,20 +216,35 @@ def held_in_markers(report):
 # the router's first three passes. The first round stops after eight passes, by which the held wires'
 # markers have settled (59 of 443 after pass 7 in the first route that held every other net, and the
 # same 55 from pass 8 to pass 10).
+# A later round stops after pass 24: the second round on this ECO was down to its last marker in
+# pass 19 and held it in place to pass 31, when it was stopped, at about 80 s a pass.
 first_passes = int(os.environ.get("DROUTE_END_ITER", "8"))
+later_passes = 24
 drc = os.path.join(reports, f"revision_b_held_drc{'' if round_number == 1 else round_number}.rpt")
 if os.path.exists(drc):
     os.remove(drc)
-limit = f"-droute_end_iter {first_passes} " if round_number == 1 else ""
+limit = f"-droute_end_iter {first_passes if round_number == 1 else later_passes} "
 design.evalTclString(f"detailed_route {limit}-output_drc {drc} -drc_report_iter_step 1 -verbose 1")
 if not os.path.exists(drc):
     sys.exit(f"revision_b_held: round {round_number} of the router wrote no report")
 with open(drc) as report:
     markers = sum(1 for line in report if line.strip().startswith("bbox"))
-release = held_in_markers(drc)
+release = nets_in_markers(drc, held_nets)
 print(f"revision_b_held: round {round_number}, {markers} markers, {len(release)} held nets in them")
 
-if release and round_number < last_round:
+# Markers left between routed nets, or a routed net and the supply, after a round that released
+# nothing: the routed nets in them lose their wires, so that the next round routes them first, in
+# its first three passes, with every other wire kept
+ripped = []
+if markers and not release and round_number < last_round:
+    ripped = nets_in_markers(drc, changed | set(released))
+    for name in ripped:
+        wire = block.findNet(name).getWire()
+        if wire is not None:
+            odb.dbWire_destroy(wire)
+    print(f"revision_b_held: ripped up {len(ripped)} routed nets in the markers for round {round_number + 1}: {ripped[:10]}")
+
+if (release or ripped) and round_number < last_round:
     guides = 0
     for name in release:
         net = block.findNet(name)

@@ -403,6 +403,59 @@ next round on them. Writing the held nets' special wiring to DEF and reading it 
 that an earlier round routed have wires, and by its sources the router keeps such wires in its
 first three passes and routes only the nets without them, then repairs markers as usual.
 
+Run 16: rounds in processes of their own
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 16 (see Runs) is this route on the project's own build folder, with revision A and the ECO as
+run 15 made them, on 12 threads with nothing beside it. The first round, from the scripts of
+commit ``e78baaf``, gave run 15's passes to the marker and ended after pass 8 with 436 markers and
+the same 18 held nets in them, in 59.9 minutes (pass 0 took 12.2 minutes alone, against 17.4 beside
+a sign-off run). Its second round in the same session stopped as described above.
+
+The second round then ran in a process of its own, on the DEF and the listing of released nets
+that the first round writes with commit ``1c4e777``. Its first try stopped before routing on three
+and then four errors of the form::
+
+    [ERROR DRT-0229] genGuides_split split_indices is empty on V1.
+
+Five of the 18 released nets had one guide on V1, a cut layer, taken from a pin shape on V1. The
+script now makes guides on routing layers only, and the listing of that round was cut to the same
+522 guides by dropping the five V1 entries, which is what the script now writes, instead of
+running the first round again. With that the second round passed guide checking with 133 SRAM
+access points (132 in the first round: the released SRAM net's pin had none there) and routed.
+The router numbers its passes on when it skips one (22, 28 and 29 here); from pass 11 on it
+alternates between passes over the guides' tiles and over stubborn tiles:
+
+=====  =======  =====  =======  =====  =======
+Pass   Markers  Pass   Markers  Pass   Markers
+=====  =======  =====  =======  =====  =======
+0      464      10     84       20     1
+1      409      11     21       21     1
+2      410      12     9        23     1
+3      273      13     8        24     1
+4      255      14     8        25     1
+5      254      15     8        26     1
+6      241      16     18       27     1
+7      193      17     18       30     1
+8      167      18     4        31     1
+9      134      19     1
+=====  =======  =====  =======  =====  =======
+
+No marker of that round has a held net in it; they lie between routed nets, most of them in the
+north third's port band at x = 10 to 20 um, y = 140 to 150 um, and between routed nets and the
+supply. 85 markers stood in place from pass 7 to pass 9 and were cleared by pass 19. The one that
+is left, in every report from pass 12 on and alone from pass 19 to pass 31, when the round was
+stopped, is a spacing marker on M4 between ``VSS`` and the output net of
+repeater 279, 12 nm high at (13.21, 141.49) um. The router takes about 80 s a pass there, and
+would have gone on to pass 64.
+
+The script therefore stops a round after the first at 24 passes and, when a round ends with markers
+but no held net in them, takes the wires off the routed nets in its markers and runs a further
+round, whose first three passes route only nets without wires. The second round was run again from
+the first round's DEF with the script as committed. It repeated the passes above to pass 24, ended
+with the same marker (90.6 minutes for the round), and took the wire off
+``revision_b_repeater_279_net`` for a third round.
+
 Still open
 ----------
 

@@ -79,6 +79,11 @@ B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7
 15    revision B ECO as run 14's last         global route     +30.4       0           +11.3   0                63,787 cells
 15    scratch route of 15,320 nets            stopped in                                                 200    63,787 cells
                                               pass 11
+16    scratch route, first round (8 passes)   round 1                                                    436    63,787 cells
+16    second round in a process of its own,   stopped in                                                 1      63,787 cells
+      18 released nets                        pass 31
+16    the same, as committed: stop after      round 2                                                    1      63,787 cells
+      pass 24, rip up the marker's net
 ====  ======================================  ===============  ==========  ==========  ======  ========  =====  ===============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and
@@ -106,6 +111,10 @@ project's, with an empty build folder and revision A's sign-off run taking ``--r
 stage of revision A gave run 13's figures, its sign-off run ended SIGNOFF PASS with every figure
 equal to run 13's record, the project's checks passed, and revision B's ECO gave run 14's. Its
 scratch route was stopped in pass 11 on markers against held wires (Revision B ECO).
+
+Run 16 is revision B's scratch route on the project's own build folder, whose revision A and ECO
+are run 15's, on 12 threads with nothing beside it. Its second round ran in a process of its own
+and fell to one marker against the supply, which a third round is to clear (Revision B ECO).
 
 Run 14 is revision B on run 13's final database, with every east port at the revised budgets. Its
 first ECO rerouted the changed nets and the pin strip beside group 0's new pins, and its scratch

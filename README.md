@@ -32,7 +32,7 @@ The RTL is frozen as of commit `d83d036`. The revision A column comes from run 1
 | Scan | full scan, 16 chains, per domain | 15 chains of 656 or 657 on `clk`, one of 556 on `cfg_clk`; shift passes on the routed netlist | chains unchanged; not simulated | `make scan-shift` |
 | Static IR drop | at most 3% per rail | 1.92% worst, on `VDD` (estimate: typical SRAM view) | not measured | sign-off `ir` |
 | Power | (none) | 92.5 mW on the `workload` run (estimate: typical SRAM view) | not measured | sign-off `power` |
-| Routing, DRC, LVS | clean | router 0 markers; sign-off routing, LVS (metal traced to pins, no device extraction on ASAP7) and DRC (52 of 260 windows drawn, stock-block rules not judged) pass | not yet routed clean (run 15's route stopped at 200 markers in pass 11, 59 of them against held wires) | sign-off |
+| Routing, DRC, LVS | clean | router 0 markers; sign-off routing, LVS (metal traced to pins, no device extraction on ASAP7) and DRC (52 of 260 windows drawn, stock-block rules not judged) pass | not yet routed clean (run 16's second round left 1 marker, a spacing marker on M4 against `VSS`; a third round is to clear it) | sign-off |
 | Equivalence | proved equal to the RTL | `equiv` proved; `rtl` 33,632 of 33,650 points proved, 18 on random runs | not run | sign-off `equiv`, `rtl` |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | same RTL | `make test` |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | same RTL | `make test` |
@@ -47,7 +47,7 @@ Revision B, the change order, is a script on revision A's final database (`make 
 
 Open:
 
-* Revision B's route: each scratch route so far stopped on markers that the held wires caused. The pin strip (172 shorts on group 0's new pins), the north third's port band (a stall at 479 markers), wire buffers under held M2 wires and a spot packed to 80% (44 markers) were fixed in the ECO. Held wires beside pins that rerouted nets must reach are not: run 15's route of 15,320 nets fell from 21,067 markers to 200 in 11 passes, but 55 markers between 18 pairs of a routed and a held net stood in place from pass 8 on. A wider covering rule would reroute two thirds of the block, so the scratch route now releases the held nets in its markers after eight passes and routes them in a further round. Its first run stopped in the second round, because the router takes a port or SRAM pin as reached only under a guide marked as connected to it (DRT-0218). The released nets' guides now cover their pins so marked, which routed four of them clean in a short test. The whole route with that fix has not been run. Extraction, sign-off, equivalence on its netlist, hand-off views and the final pin list follow from `make signoff-b` once the route is clean.
+* Revision B's route is not yet clean. The pin strip (172 shorts on group 0's new pins), the north third's port band (a stall at 479 markers), wire buffers under held M2 wires and a spot packed to 80% (44 markers) were fixed in the ECO. Held wires beside pins that rerouted nets must reach were not: run 15's route of 15,320 nets fell from 21,067 markers to 200 in 11 passes, but 55 markers between 18 pairs of a routed and a held net stood in place from pass 8 on, and a wider covering rule would reroute two thirds of the block. The scratch route therefore releases the held nets in its markers after eight passes and routes them in a further round, each round in a process of its own, since a second round in the same session kept the first round's pin access and stopped on the released port and SRAM pins (DRT-0218). In run 16 the second round routed the 18 released nets and fell from 464 markers to 1 by pass 19, with no held net in any marker; the last one, a spacing marker on M4 between `VSS` and a repeater's output net, stood in place to pass 31. A round now stops after pass 24 and rips up the routed nets in markers that no held net explains for a further round. That third round, the splice, the finish step, extraction, `signoff run` with `--record`, equivalence on its netlist, hand-off views and the final pin list are still to come ([Revision B ECO](runs/revision_b.rst)).
 * Release 1.0 has not been made. Run 15 was started as the release run (`make -j2 signoff` in a clean clone in an empty build folder), but `signoff` refuses `--record` together with `--release`, since a release compares its figures with the committed record, so revision A's sign-off run stopped at once. Make ended after 158 minutes, once revision B's ECO beside it had finished, with revision A built to GDS, its hand-off views written and its project checks passed. `make signoff SIGNOFF_FLAGS=--release` then went on in the same folder at commit `b7bd419`, which changes only the Makefile's comment and this README, and redid no stage. Revision A's `--release` sign-off passed there after 3 hours 20 minutes on 3 cores. Its revision B route was stopped as above, so revision B has neither its `--record` run nor its release run, and the wall time of one whole `make signoff` is still not known.
 * Equivalence: on revision A, `rtl` proves 33,632 of 33,650 compare points. The other 18, bit 6 of each partition size in the fabric's copy of the configuration, rest on 64 random runs of 20,000 cycles. No accepted partition write reaches 64, so these flops read 0 from the first move after a fabric reset, but they have no reset, so the proof cannot take 0 as their start value. The 252 next-state proofs that read them assume that value. `equiv` is a full proof.
 * The timing ECO of revision A only swaps threshold voltages. The 934,810 router markers of run 11's resizing ECO were traced to extraction, which rewrites every wire in the session's database, so an ECO that routes must write its database from a session that never extracted ([Routing runs](runs/routing.rst)).

@@ -48,7 +48,7 @@ the same database read +10.8 ps.
 Ports and repeaters
 -------------------
 
-``revision_b_west.png`` beside this file is the west 40 um of run 14's last ECO database, drawn by
+``revision_b_west.png`` beside this file is the west 40 um of run 16's final database, drawn by
 ``scripts/unit_picture.py``: cells coloured by unit and group 0's pins, marked G0, in the north
 third beside group 2's.
 
@@ -456,9 +456,61 @@ the first round's DEF with the script as committed. It repeated the passes above
 with the same marker (90.6 minutes for the round), and took the wire off
 ``revision_b_repeater_279_net`` for a third round.
 
+The third round (45.2 minutes) read the second round's DEF. Its first three passes routed that net
+alone, across the port band, where it made shorts with eight nets on M2, M4 and M5; the repair passes
+then cleared them and the rest:
+
+=====  =======  =====  =======
+Pass   Markers  Pass   Markers
+=====  =======  =====  =======
+0      51       4      25
+1      49       5      25
+2      52       6      6
+3      34       7      0
+=====  =======  =====  =======
+
+The scratch route of revision B thus ended with no marker, every one of the 15,320 changed and 18
+released nets routed. Its first round came from the script of commit ``e78baaf``, whose first round
+is the same as the committed one's, and the second round's listing was cut by hand as described
+above, so make's checksum of the route's inputs was written again before the splice.
+
+Splice and finish
+~~~~~~~~~~~~~~~~~
+
+``make`` then ran the splice and the finish step on the scratch result of run 16. The splice
+reports::
+
+    splice: 15338 wires copied of 15320 changed nets and 18 released by the scratch route
+    splice: 51181 other nets with wires, 0 lost and 0 altered
+
+so every net that the change order does not touch keeps revision A's wire, shape for shape, and
+the 18 released nets have new ones. The finish step (3.4 minutes) filled the rows, extracted both
+corners and timed them at revision B's budgets::
+
+    func     setup ss  wns -31.9 ps  tns -96.9 ps
+    func     hold  ff  wns 1.1 ps  tns 0.0 ps
+    func max slew violations 4
+    func max capacitance violations 0
+    cells 63787  slvt 480 (0.8%)  fill 316332
+
+Setup misses at nine endpoints, all ``bb_link_flit`` registers of the satellite-to-backbone link,
+from -1.8 to -31.9 ps. The worst path starts at ``g_satellite[2].u_satellite.has_credit[3]`` and
+ends with an ``OAI21x1`` (``_60044_``, in the north third's port band at (5.3, 139.6) um) that
+drives ``send_flit[132]``, 100 um of wire to ``bb_link_flit[644]`` at (88.8, 150.4) um: 22.1 fF,
+282 ps of slew and 141 ps of cell delay. That net is one of the rerouted ones, and its wire is
+100.0 um long against 100.4 um in revision A, so the length of that last wire did not change;
+where the 62 ps between global route (+30.4 ps) and the extracted wires went along the path was
+not yet traced. The four slew misses are 329.2 ps at ``bb_link_flit[413]``'s D pin, 322.5 and
+322.2 ps at the inputs of two port buffers, and 322.5 ps at ``_59612_``, against 320 ps. The
+GDS, DEF, netlist and SPEF of ``revision_b_final`` were written. Hold at FF passes, by 1.1 ps.
+
 Still open
 ----------
 
-* The scratch route with released nets, then the splice, the finish step and sign-off with
-  ``signoff/honiton_noc_rev_b.toml``, whose figures for timing on extracted wires, slew, DRC,
-  LVS, IR drop, ``frozen``, ``equiv`` and ``rtl`` are still missing.
+* Timing on revision B's extracted wires: nine setup misses (worst -31.9 ps) and four slew misses
+  (worst 329.2 ps). Revision A closed its last misses with threshold-voltage swaps on the routed
+  database, which leave every wire in place; revision B needs the same as a scripted stage after
+  the splice, with its own constraints, and its instances count into the 4% share of changed cells.
+* Sign-off with ``signoff/honiton_noc_rev_b.toml`` (``--record``), whose figures for timing,
+  slew, DRC, LVS, IR drop, ``frozen``, ``equiv`` and ``rtl`` are still missing, then the hand-off
+  views of revision B and the pin list from its final database.

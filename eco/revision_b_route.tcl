@@ -63,6 +63,23 @@ if {$step eq "export"} {
   exit
 }
 
+# The timing ECO's threshold-voltage swaps (eco/revision_b_eco.tcl), each on a cell whose twin has
+# the same outline, pins and metal, so every wire stays valid
+set channel [open $flow_dir/revision_b_swaps.txt]
+set swaps 0
+foreach line [split [read $channel] \n] {
+  if {$line eq ""} continue
+  lassign $line name master
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "revision_b_route: no instance $name for the timing ECO"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  incr swaps
+}
+close $channel
+note "$swaps cells swapped to SLVT by the timing ECO"
+
 # Fill as finish.tcl places it, then timing on extracted wires at revision B's budgets
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose

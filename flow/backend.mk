@@ -111,7 +111,7 @@ revision-b: $(REVISION_B_FINAL)
 REVISION_B_ECO := $(FLOW_DIR)/revision_b.inputs $(FLOW_DIR)/revision_b.odb
 REVISION_B_ROUTE := $(FLOW_DIR)/revision_b_held.inputs $(FLOW_DIR)/revision_b_held.odb \
   $(FLOW_DIR)/revision_b_route.inputs $(FLOW_DIR)/revision_b_route.odb \
-  $(FLOW_DIR)/revision_b_final.inputs $(REVISION_B_FINAL) $(FLOW_DIR)/revision_b_final.gds
+  $(FLOW_DIR)/revision_b_eco.inputs $(FLOW_DIR)/revision_b_swaps.txt $(FLOW_DIR)/revision_b_final.inputs $(REVISION_B_FINAL) $(FLOW_DIR)/revision_b_final.gds
 $(REVISION_B_ECO): private export FLOW_THREADS := 8
 $(REVISION_B_ROUTE): private export FLOW_THREADS := 12
 
@@ -150,8 +150,18 @@ $(FLOW_DIR)/revision_b_route.odb: $(FLOW_DIR)/revision_b_route.inputs
 	$(call python_run,eco/revision_b_splice.py,revision_b_splice)
 	@cat $(FLOW_DIR)/reports/revision_b_splice_summary.rpt
 
-$(FLOW_DIR)/revision_b_final.inputs: $(FLOW_DIR)/revision_b_route.odb eco/revision_b_route.tcl flow/extract.tcl \
+# The timing ECO on the routed database: threshold-voltage swaps on extracted wires, listed for the
+# finish step, which makes them on the database as the splice wrote it
+$(FLOW_DIR)/revision_b_eco.inputs: $(FLOW_DIR)/revision_b_route.odb eco/revision_b_eco.tcl flow/extract.tcl \
     $(REVISION_B_OPEN) FORCE
+	$(call back_inputs,eco)
+
+$(FLOW_DIR)/revision_b_swaps.txt: $(FLOW_DIR)/revision_b_eco.inputs | $(FLOW_LIBS)
+	$(call back_run,eco/revision_b_eco.tcl,revision_b_eco)
+	@cat $(FLOW_DIR)/reports/revision_b_eco_summary.rpt
+
+$(FLOW_DIR)/revision_b_final.inputs: $(FLOW_DIR)/revision_b_route.odb $(FLOW_DIR)/revision_b_swaps.txt \
+    eco/revision_b_route.tcl flow/extract.tcl $(REVISION_B_OPEN) FORCE
 	$(call back_inputs,final)
 
 $(REVISION_B_FINAL) $(FLOW_DIR)/revision_b_final.gds &: $(FLOW_DIR)/revision_b_final.inputs | $(FLOW_LIBS)

@@ -504,13 +504,46 @@ not yet traced. The four slew misses are 329.2 ps at ``bb_link_flit[413]``'s D p
 322.2 ps at the inputs of two port buffers, and 322.5 ps at ``_59612_``, against 320 ps. The
 GDS, DEF, netlist and SPEF of ``revision_b_final`` were written. Hold at FF passes, by 1.1 ps.
 
+Timing ECO
+~~~~~~~~~~
+
+Revision B's timing ECO is ``eco/revision_b_eco.tcl``, a stage between the splice and the finish
+step: it opens the spliced database with revision B's constraints, extracts, and swaps cells to
+their SLVT twins by the rules of revision A's ``flow/eco.tcl`` (every cell on each path under a
+5 ps margin at SS, then the driver of each pin over the slew limit, then back to LVT on any hold
+path under 3 ps at FF). A twin has the same outline, pins and metal, so no cell moves and no wire
+changes. It writes the swaps to ``revision_b_swaps.txt``, and the finish step makes them on the
+spliced database, which keeps the router's patches, before it fills the rows. Revision A's scripts
+stay as they are, so the swap rules are repeated in the new script. On run 16's spliced database::
+
+    routed   setup ss  wns -31.9 ps  tns -96.9 ps
+    routed   hold  ff  wns 1.1 ps  tns 0.0 ps
+    eco: setup round 1, 16 paths under the margin, 30 cells to SLVT
+    eco: 3 slew drivers to SLVT
+    eco: 33 cells swapped to SLVT, 0 put back for hold
+    eco      setup ss  wns 11.1 ps  tns 0.0 ps
+    eco      hold  ff  wns 1.1 ps  tns 0.0 ps
+
+and the finish step then reported, on its own extraction of the final database::
+
+    33 cells swapped to SLVT by the timing ECO
+    func     setup ss  wns 11.1 ps  tns 0.0 ps
+    func     hold  ff  wns 1.1 ps  tns 0.0 ps
+    func max slew violations 0
+    func max capacitance violations 0
+    cells 63787  slvt 513 (0.8%)  fill 316332
+
+The 33 swaps come on top of the ECO's 1,578 changed cells, so at most 1,611 of revision A's 62,930
+standard cells (2.56%) are added, moved or resized; whether any swapped cell was already among the
+1,578 was not counted. Make's checksum of the route's inputs was written again by hand once more
+before this stage, since the finish step's script also holds the export step, which did not change.
+These are the flow's own figures; sign-off has not judged them.
+
 Still open
 ----------
 
-* Timing on revision B's extracted wires: nine setup misses (worst -31.9 ps) and four slew misses
-  (worst 329.2 ps). Revision A closed its last misses with threshold-voltage swaps on the routed
-  database, which leave every wire in place; revision B needs the same as a scripted stage after
-  the splice, with its own constraints, and its instances count into the 4% share of changed cells.
-* Sign-off with ``signoff/honiton_noc_rev_b.toml`` (``--record``), whose figures for timing,
-  slew, DRC, LVS, IR drop, ``frozen``, ``equiv`` and ``rtl`` are still missing, then the hand-off
-  views of revision B and the pin list from its final database.
+* Sign-off with ``signoff/honiton_noc_rev_b.toml`` (``--record``), whose figures for timing in
+  both modes, slew, DRC, LVS, IR drop, ``frozen``, ``equiv`` and ``rtl`` are still missing, then
+  the hand-off views of revision B, the pin list from its final database and the project's checks
+  (``make signoff-b``).
+* Hold at FF is 1.1 ps on the flow's extraction, thinner than revision A's 1.6 ps.

@@ -86,6 +86,8 @@ B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7
       pass 24, rip up the marker's net
 16    third round, the ripped net first       round 3                                                    0      63,787 cells
 16    splice and finish on extracted wires    routed, GDS      -31.9       -96.9       +1.1              0      63,787 cells
+16    timing ECO, 33 SLVT swaps on the        routed, GDS      +11.1       0           +1.1              0      63,787 cells
+      routed database
 ====  ======================================  ===============  ==========  ==========  ======  ========  =====  ===============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and
@@ -117,8 +119,9 @@ scratch route was stopped in pass 11 on markers against held wires (Revision B E
 Run 16 is revision B's scratch route on the project's own build folder, whose revision A and ECO
 are run 15's, on 12 threads with nothing beside it. Its second round ran in a process of its own
 and fell to one marker against the supply, which a third round cleared. The splice kept every
-other net's wire, and on extracted wires revision B misses setup by 31.9 ps at nine link registers
-(Revision B ECO).
+other net's wire, and on extracted wires revision B missed setup by 31.9 ps at nine link registers.
+A timing ECO of 33 threshold-voltage swaps on the routed database closed it at +11.1 ps by the
+flow's own timing (Revision B ECO).
 
 Run 14 is revision B on run 13's final database, with every east port at the revised budgets. Its
 first ECO rerouted the changed nets and the pin strip beside group 0's new pins, and its scratch

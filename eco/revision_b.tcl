@@ -543,16 +543,16 @@ foreach inst [changed_cells $cells_before] {
 }
 close $channel
 
-# Sign-off's frozen placement, excepting the cells that moved and the fill, which is placed again
+# Sign-off's frozen placement, excepting the cells that moved. The fill is not listed: sign-off's
+# frozen check names an exception that matches no change as a failure, and found none for FILLER*.
 set frozen [open $flow_dir/revision_b_frozen.toml w]
 puts $frozen "# Written by eco/revision_b.tcl: revision B's frozen table, with the start cells that it moves"
 puts $frozen "\[frozen\]"
 puts $frozen "start = \"build/flow/6_final.odb\""
 puts $frozen "keep = \[\"logic\", \"clock_tree\", \"outline\", \"placement\"\]"
-puts $frozen "reason = \"group 0's port cells move to their pins in the north third, repair moves a few\
-  cells that it resizes, and the rows are filled again after routing\""
+puts $frozen "reason = \"group 0's port cells move to their pins in the north third, and repair moves a\
+  few cells that it resizes\""
 puts $frozen "except = \["
-puts $frozen "  \"FILLER*\","
 foreach inst [changed_cells $cells_before] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] && [lrange [dict get $cells_before $name] 1 2] ne

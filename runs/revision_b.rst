@@ -539,11 +539,58 @@ standard cells (2.56%) are added, moved or resized; whether any swapped cell was
 before this stage, since the finish step's script also holds the export step, which did not change.
 These are the flow's own figures; sign-off has not judged them.
 
+Sign-off probe and project checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On run 16's final database, ``signoff run signoff/honiton_noc_rev_b.toml --only
+slack,electrical,routing,lvs,frozen,equiv,drc -j 12`` was run as a probe in a folder of its own.
+It is not the sign-off run and records nothing. The tool's lines::
+
+    PASS  equiv        6 of 6 items passed, 156 s
+    FAIL  frozen       4 of 5 items passed, 300 s
+            fail listed: 1 frozen.except names that match no change: FILLER*
+    PASS  electrical   13 of 13 items passed, 305 s
+    PASS  slack        42 of 42 items passed, 306 s
+    PASS  lvs          7 of 7 items passed, 414 s
+    FAIL  drc          3 of 5 items passed, 779 s
+            fail rule/M2.S.6: 64 of 'Min. corner-to-corner spacing between two M2 : 20nm' at
+            (19.07, 137.03) in honiton_noc, (7.51, 92.20) in honiton_noc, (8.63, 95.25) in
+            honiton_noc and 61 more; stock blocks have none
+            fail rule/M3.S.6: 203 of 'Min. corner-to-corner spacing between two M3 : 20nm' at
+            (9.35, 91.42) in honiton_noc, (6.22, 89.70) in honiton_noc, (5.79, 93.82) in
+            honiton_noc and 200 more; stock blocks have none
+
+``slack`` passing means setup at SS and hold at FF in both modes at revision B's budgets, on
+sign-off's own extraction. ``frozen`` failed only because the table excepted the fill, which did
+not change: the ECO no longer writes that entry, the committed table was cut the same way, and
+``--only frozen`` on the same database then passed (5 of 5). The revision B database in the build
+folder still comes from the ECO script before that change.
+
+The DRC miss is new. Revision A's sign-off (runs 13 and 15) found no M2.S.6 or M3.S.6 marker, and
+the detailed router reported none here, so it does not check that corner-to-corner rule. The 267
+markers are spread over the block, from x = 0 to 115 um, in 48 squares of 10 by 20 um (40 of them
+in the one at x = 0 to 10 um, y = 80 to 100 um, in the west band's middle third), so they are not
+confined to the port band. Which nets they lie between, rerouted or held, and whether the DEF that
+carries a round's wires to the next changes any wire end, has not been traced.
+
+The project's checks passed on the same database (``make`` with ``CHECK_ODB`` and ``CLOCK_ODB``
+on ``revision_b_final.odb``): scan shift through all 16 chains (15 of 656 or 657 flops on
+``clk``, one of 556 on ``cfg_clk``), the reset X check, SLVT share 0.79% (513 of 64,567 cells),
+utilization 52.04%, the clock report (``clk`` mean 305.8 ps at SS and 182.3 ps at FF, skew 54.6
+and 43.1 ps, every port register within the bound, at +29.5 ps of the mean at most; ``cfg_clk``
+236.1 and 134.7 ps), and ``scripts/frozen_compare.py``: supply wiring identical (60,642 shapes),
+the 1,696 pins outside group 0 identical, group 0's 656 pins in the north third in revision A's
+order, the SRAMs in place, the outline identical, and 1,609 of 62,930 standard cells changed
+(2.56%: 857 added, 97 resized, 698 moved, none removed). The clock tree's cells did not change, but
+``clk``'s mean insertion delay at SS rose by 14.7 ps over revision A's 291.1 ps, since some clock
+nets were rerouted with the changed nets.
+
 Still open
 ----------
 
-* Sign-off with ``signoff/honiton_noc_rev_b.toml`` (``--record``), whose figures for timing in
-  both modes, slew, DRC, LVS, IR drop, ``frozen``, ``equiv`` and ``rtl`` are still missing, then
-  the hand-off views of revision B, the pin list from its final database and the project's checks
-  (``make signoff-b``).
+* DRC: 267 corner-to-corner spacing markers on M2 and M3 in the probe's 52 windows, which the
+  detailed router does not see. Their nets and cause are to be traced, and the fix belongs in the
+  route, followed by the whole route again.
+* The sign-off run of ``signoff/honiton_noc_rev_b.toml`` with ``--record``, with IR drop, ``rtl``
+  and the timing audit, then revision B's hand-off views (``make signoff-b``) and the release run.
 * Hold at FF is 1.1 ps on the flow's extraction, thinner than revision A's 1.6 ps.

@@ -88,6 +88,8 @@ B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7
 16    splice and finish on extracted wires    routed, GDS      -31.9       -96.9       +1.1              0      63,787 cells
 16    timing ECO, 33 SLVT swaps on the        routed, GDS      +11.1       0           +1.1              0      63,787 cells
       routed database
+16    sign-off probe (``--only``): slack,     DRC fails                                                         267 M2/M3
+      electrical, LVS, equiv pass                                                                               corner spacing
 ====  ======================================  ===============  ==========  ==========  ======  ========  =====  ===============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and
@@ -121,7 +123,8 @@ are run 15's, on 12 threads with nothing beside it. Its second round ran in a pr
 and fell to one marker against the supply, which a third round cleared. The splice kept every
 other net's wire, and on extracted wires revision B missed setup by 31.9 ps at nine link registers.
 A timing ECO of 33 threshold-voltage swaps on the routed database closed it at +11.1 ps by the
-flow's own timing (Revision B ECO).
+flow's own timing. A probe of sign-off then passed its timing, LVS and equivalence and found
+corner-to-corner spacing markers on M2 and M3 (Revision B ECO).
 
 Run 14 is revision B on run 13's final database, with every east port at the revised budgets. Its
 first ECO rerouted the changed nets and the pin strip beside group 0's new pins, and its scratch

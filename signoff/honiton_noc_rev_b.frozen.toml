@@ -2,9 +2,8 @@
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["logic", "clock_tree", "outline", "placement"]
-reason = "group 0's port cells move to their pins in the north third, repair moves a few cells that it resizes, and the rows are filled again after routing"
+reason = "group 0's port cells move to their pins in the north third, and repair moves a few cells that it resizes"
 except = [
-  "FILLER*",
   "_57574_",
   "_57729_",
   "_57730_",

@@ -10,7 +10,7 @@ The plan is in [Honiton-NoC plan](doc/plan.rst), the ports and registers in [Hon
 
 ## Targets and results
 
-The RTL is frozen as of commit `d83d036`. The revision A column comes from run 13 ([Runs](runs/runs.rst)), which `make signoff` built from a clean checkout of commit `33d73c9` in an empty build folder: the flow from synthesis to GDS, the hand-off views, the whole `signoff run --record` ([Sign-off runs](runs/signoff.rst), figures in [runs/signoff.csv](runs/signoff.csv)) and the project's checks. The mutant and coverage figures come from run 15's sign-off run, on the bench of commit `3e053da`. Run 15, `make signoff` in a clean clone of commit `3e053da` beside the project's folder, rebuilt revision A with the same figures as run 13 at every stage, from placement to the final database (setup +10.5 ps, hold +1.6 ps, 62,930 cells, 426 SLVT), and repeated revision B's ECO exactly. The revision B column comes from that ECO, timed at global route, and from run 16 in the project's build folder: the route of commit `5a39c07`, then the splice, the timing ECO and the finish step of the commit that adds the timing ECO, timed by the flow on extracted wires. Its sign-off figures are not yet measured.
+The RTL is frozen as of commit `d83d036`. The revision A column comes from run 13 ([Runs](runs/runs.rst)), which `make signoff` built from a clean checkout of commit `33d73c9` in an empty build folder: the flow from synthesis to GDS, the hand-off views, the whole `signoff run --record` ([Sign-off runs](runs/signoff.rst), figures in [runs/signoff.csv](runs/signoff.csv)) and the project's checks. The mutant and coverage figures come from run 15's sign-off run, on the bench of commit `3e053da`. Run 15, `make signoff` in a clean clone of commit `3e053da` beside the project's folder, rebuilt revision A with the same figures as run 13 at every stage, from placement to the final database (setup +10.5 ps, hold +1.6 ps, 62,930 cells, 426 SLVT), and repeated revision B's ECO exactly. The revision B column comes from that ECO, timed at global route, and from run 16 in the project's build folder: the route of commit `5a39c07`, then the splice, the timing ECO and the finish step of commit `f735dd5`, the project's checks on its final database, and a probe of sign-off with `--only` on it. Its figures are not recorded by a sign-off run yet.
 
 | Target | Specification | Revision A (run 13) | Revision B (runs 14 to 16) | Where |
 |---|---|---|---|---|
@@ -19,27 +19,27 @@ The RTL is frozen as of commit `d83d036`. The revision A column comes from run 1
 | Request latency, zero load | at most 7 cycles | 6 | same RTL | bench `latency` |
 | Response latency, zero load | at most 4 cycles | 2 | same RTL | bench `latency` |
 | East budgets outside the block | A: 470 ps; B: 645 ps out, 590 ps in | 470 ps | 645 ps out, 590 ps in, every east port | constraints |
-| Setup at 850 MHz, SS, 5% OCV, 35 ps uncertainty | slack at least 0 | met in both modes, worst +10.5 ps | func met on extracted wires by the flow's own timing (run 16): +11.1 ps after 33 SLVT swaps on the routed database (-31.9 ps before); shift +391.9 ps at global route; not yet judged by sign-off | sign-off `slack`; B: finish report |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | met in both modes, worst +1.6 ps (SRAM read address) | func met on extracted wires by the flow's own timing (run 16): +1.1 ps; not yet judged by sign-off | sign-off `slack`; B: finish report |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met, worst slew 318.7 ps at SS (limit 320) | met on extracted wires by the flow's own check (run 16), after the timing ECO (four slew misses before, worst 329.2 ps) | sign-off `electrical`; B: finish report |
+| Setup at 850 MHz, SS, 5% OCV, 35 ps uncertainty | slack at least 0 | met in both modes, worst +10.5 ps | met on extracted wires (run 16): sign-off `slack` passes in both modes at the revised budgets (probe run); the flow's own figure is +11.1 ps after 33 SLVT swaps on the routed database (-31.9 ps before) | sign-off `slack` |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | met in both modes, worst +1.6 ps (SRAM read address) | met (run 16): sign-off `slack` passes in both modes (probe run); +1.1 ps by the flow's own extraction | sign-off `slack` |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met, worst slew 318.7 ps at SS (limit 320) | met (run 16): sign-off `electrical` passes (probe run); four slew misses before the timing ECO | sign-off `electrical` |
 | Port buffers | a buffer or pad at each switching port | every port, 0 meet logic directly | every port | sign-off `electrical`; B: ECO |
 | Size | about 48,000 cells | 55,182 cells at synthesis, 55,516 placed, 62,930 routed (without fill and taps) | 63,787 (857 added) | [Synthesis runs](runs/synthesis.rst) |
-| Changed cells | B: at most 4% added, resized or moved | (none) | 1,578 of 62,930 (2.51%) by the ECO, none removed, and 33 SLVT swaps on the routed database: at most 1,611 (2.56%) | ECO and timing ECO reports |
-| Outline, frozen | 1.5:1, west and east long, die at most 24,570 um2 | die 127.98 x 191.97 um (24,568.3 um2), core 123.66 x 185.49 um | unchanged | [Floorplan derivation](runs/floorplan.rst) |
-| Utilization | 46% at the start | 45.83% at floorplan, 51.58% routed | not measured | `make utilization` |
-| SLVT share | at most 35% of cells | 0.67% (426 of 63,710 cells) | 513 SLVT cells of 63,787 standard cells (0.8%) in the final database | `make slvt-share`; B: finish report |
-| Clock | arrival at port registers near the mean | `clk` mean 291 ps at SS, skew 48.7 ps; port registers within 24.0 ps of the mean (bound 58.8 ps); clock slew 25.4 ps at TT (bound 60 ps) | tree unchanged | `make clock-report`, sign-off `clocks` |
-| Scan | full scan, 16 chains, per domain | 15 chains of 656 or 657 on `clk`, one of 556 on `cfg_clk`; shift passes on the routed netlist | chains unchanged; not simulated | `make scan-shift` |
+| Changed cells | B: at most 4% added, resized or moved | (none) | 1,609 of 62,930 (2.56%): 857 added, 97 resized, 698 moved, none removed (run 16) | `make frozen-compare` |
+| Outline, frozen | 1.5:1, west and east long, die at most 24,570 um2 | die 127.98 x 191.97 um (24,568.3 um2), core 123.66 x 185.49 um | unchanged; supply wiring, the other 1,696 pins and the SRAMs as revision A's (run 16) | [Floorplan derivation](runs/floorplan.rst) |
+| Utilization | 46% at the start | 45.83% at floorplan, 51.58% routed | 52.04% routed (run 16) | `make utilization` |
+| SLVT share | at most 35% of cells | 0.67% (426 of 63,710 cells) | 0.79% (513 of 64,567 cells, run 16) | `make slvt-share`; B: finish report |
+| Clock | arrival at port registers near the mean | `clk` mean 291 ps at SS, skew 48.7 ps; port registers within 24.0 ps of the mean (bound 58.8 ps); clock slew 25.4 ps at TT (bound 60 ps) | tree cells unchanged; `clk` mean 305.8 ps at SS (rerouted clock nets), skew 54.6 ps, port registers within 29.5 ps of the mean (run 16) | `make clock-report`, sign-off `clocks` |
+| Scan | full scan, 16 chains, per domain | 15 chains of 656 or 657 on `clk`, one of 556 on `cfg_clk`; shift passes on the routed netlist | 16 chains unchanged; shift passes on the routed netlist (run 16) | `make scan-shift` |
 | Static IR drop | at most 3% per rail | 1.92% worst, on `VDD` (estimate: typical SRAM view) | not measured | sign-off `ir` |
 | Power | (none) | 92.5 mW on the `workload` run (estimate: typical SRAM view) | not measured | sign-off `power` |
-| Routing, DRC, LVS | clean | router 0 markers; sign-off routing, LVS (metal traced to pins, no device extraction on ASAP7) and DRC (52 of 260 windows drawn, stock-block rules not judged) pass | router 0 markers (run 16, third round); 51,181 other nets keep revision A's wires, 0 lost or altered; sign-off not run | sign-off |
-| Equivalence | proved equal to the RTL | `equiv` proved; `rtl` 33,632 of 33,650 points proved, 18 on random runs | not run | sign-off `equiv`, `rtl` |
+| Routing, DRC, LVS | clean | router 0 markers; sign-off routing, LVS (metal traced to pins, no device extraction on ASAP7) and DRC (52 of 260 windows drawn, stock-block rules not judged) pass | router 0 markers (run 16); every other net keeps revision A's wires; LVS passes; **DRC fails**: 64 M2 and 203 M3 corner-to-corner spacing markers (probe run), cause not yet traced | sign-off |
+| Equivalence | proved equal to the RTL | `equiv` proved; `rtl` 33,632 of 33,650 points proved, 18 on random runs | `equiv` passes on its netlist (probe run); `rtl` not run | sign-off `equiv`, `rtl` |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | same RTL | `make test` |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | same RTL | `make test` |
 
 ## Status
 
-Revision A is **signed off**: the whole `signoff run` on run 13 ended `SIGNOFF PASS honiton_noc: 27 passed` with an empty pending list, and the project's checks pass on the same database ([Sign-off runs](runs/signoff.rst)). In run 15, a clean clone beside the project's folder rebuilt it with the same figures, and `signoff run --release` ended `SIGNOFF PASS honiton_noc: 29 passed`, with `lock` compared against the lock and all 18 recorded figures found again. `frozen`, `antenna`, `rebuilt`, `levels` and `faults` had nothing to judge. Revision B is **not signed off**: it is routed with no marker and meets setup, hold and slew on the flow's own extraction, but has not been through `signoff run` ([Revision B ECO](runs/revision_b.rst)).
+Revision A is **signed off**: the whole `signoff run` on run 13 ended `SIGNOFF PASS honiton_noc: 27 passed` with an empty pending list, and the project's checks pass on the same database ([Sign-off runs](runs/signoff.rst)). In run 15, a clean clone beside the project's folder rebuilt it with the same figures, and `signoff run --release` ended `SIGNOFF PASS honiton_noc: 29 passed`, with `lock` compared against the lock and all 18 recorded figures found again. `frozen`, `antenna`, `rebuilt`, `levels` and `faults` had nothing to judge. Revision B is **not signed off**: it is routed with no router marker and a probe of sign-off passes its timing, LVS and equivalence, but sign-off's DRC finds corner-to-corner spacing markers on M2 and M3, and the whole `signoff run` has not been made ([Revision B ECO](runs/revision_b.rst)).
 
 Closed: the specification, the review table, the Murphi models of the token protocol, the full RTL at `FLOWS` = 16 (frozen), the testbench with twelve runs and its reference model, mutants and coverage (both in CI), the constraints for both modes and both revisions, and the flow from the sources to a routed database, GDS and hand-off views with its checks. Run 13 puts a buffer at every port, which this version of `signoff` checks, and was the first run of `make signoff` as one command from a clean checkout ([Placement runs](runs/placement.rst), [Clock tree runs](runs/clock_tree.rst), [Routing runs](runs/routing.rst)).
 
@@ -47,7 +47,7 @@ Revision B, the change order, is a script on revision A's final database (`make 
 
 Open:
 
-* Revision B is routed and meets timing by the flow's own figures, but has not been through `signoff run`. Held wires beside pins that rerouted nets must reach stalled every earlier scratch route, and a wider covering rule would reroute two thirds of the block, so the scratch route releases the held nets in its markers after eight passes and routes them in a further round, each round in a process of its own (a second round in the same session kept the first round's pin access and stopped on the released port and SRAM pins, DRT-0218). In run 16 the first round ended at 436 markers with 18 held nets in them, the second routed those 18 and fell to 1 marker (M4 spacing against `VSS`) by pass 19, and the third, with that marker's net ripped up, ended with none. The splice copied 15,338 wires and left the other 51,181 nets' wires exactly as revision A's. On extracted wires setup then missed by 31.9 ps at nine `bb_link_flit` registers and slew at four pins; a timing ECO of 33 SLVT swaps on the routed database, a scripted stage as revision A's, gave setup +11.1 ps, hold +1.1 ps at FF and no slew or capacitance miss. Next: `make signoff-b` (the `--record` sign-off run, equivalence on its netlist, its hand-off views, the final pin list and the project's checks), then the release run ([Revision B ECO](runs/revision_b.rst)).
+* Revision B is routed, meets timing and passes the project's checks, but fails DRC. Held wires beside pins that rerouted nets must reach stalled every earlier scratch route, and a wider covering rule would reroute two thirds of the block, so the scratch route releases the held nets in its markers after eight passes and routes them in a further round, each round in a process of its own (a second round in the same session kept the first round's pin access and stopped on the released port and SRAM pins, DRT-0218). In run 16 the first round ended at 436 markers with 18 held nets in them, the second routed those 18 and fell to 1 marker by pass 19, and the third, with that marker's net ripped up, ended with none. The splice copied 15,338 wires and left the other 51,181 nets' wires exactly as revision A's. A timing ECO of 33 SLVT swaps on the routed database, a scripted stage as revision A's, closed setup (-31.9 ps before). A probe with `signoff run --only` passed `slack`, `electrical`, `lvs` and `equiv`, and `frozen` once the table no longer excepted the unchanged fill, but `drc` found 64 M2 and 203 M3 corner-to-corner spacing markers across the block, which the detailed router does not check and revision A does not have. Their cause is not yet traced, and the fix will need the route again; then the `--record` sign-off run (`make signoff-b`) and the release run ([Revision B ECO](runs/revision_b.rst)).
 * Release 1.0 has not been made. Run 15 was started as the release run (`make -j2 signoff` in a clean clone in an empty build folder), but `signoff` refuses `--record` together with `--release`, since a release compares its figures with the committed record, so revision A's sign-off run stopped at once. Make ended after 158 minutes, once revision B's ECO beside it had finished, with revision A built to GDS, its hand-off views written and its project checks passed. `make signoff SIGNOFF_FLAGS=--release` then went on in the same folder at commit `b7bd419`, which changes only the Makefile's comment and this README, and redid no stage. Revision A's `--release` sign-off passed there after 3 hours 20 minutes on 3 cores. Its revision B route was stopped as above, so revision B has neither its `--record` run nor its release run, and the wall time of one whole `make signoff` is still not known.
 * Equivalence: on revision A, `rtl` proves 33,632 of 33,650 compare points. The other 18, bit 6 of each partition size in the fabric's copy of the configuration, rest on 64 random runs of 20,000 cycles. No accepted partition write reaches 64, so these flops read 0 from the first move after a fabric reset, but they have no reset, so the proof cannot take 0 as their start value. The 252 next-state proofs that read them assume that value. `equiv` is a full proof.
 * The timing ECO of revision A only swaps threshold voltages. The 934,810 router markers of run 11's resizing ECO were traced to extraction, which rewrites every wire in the session's database, so an ECO that routes must write its database from a session that never extracted ([Routing runs](runs/routing.rst)).

@@ -570,8 +570,20 @@ The DRC miss is new. Revision A's sign-off (runs 13 and 15) found no M2.S.6 or M
 the detailed router reported none here, so it does not check that corner-to-corner rule. The 267
 markers are spread over the block, from x = 0 to 115 um, in 48 squares of 10 by 20 um (40 of them
 in the one at x = 0 to 10 um, y = 80 to 100 um, in the west band's middle third), so they are not
-confined to the port band. Which nets they lie between, rerouted or held, and whether the DEF that
-carries a round's wires to the next changes any wire end, has not been traced.
+confined to the port band. A probe script read the final database and took, for each marker, the
+nets with a shape on its layer within 25 nm: every one of the 267 lies between a rerouted net and a
+held one. At the first M2 marker, ``net3499`` (rerouted) ends at x = 7.502 um with its wire at
+y = 92.178 to 92.196 um, and ``_07692_`` (held) starts at x = 7.510 um at y = 92.214 to 92.232 um:
+8 nm across and 18 nm up, 19.7 nm corner to corner, under the 20 nm of M2.S.6. The other two
+looked at are the same shape of case (``_07352_`` against ``_14467_``, ``_38562_`` against
+``_38581_``).
+
+The cause is in how the scratch session holds a wire. Each held segment is a special-wiring box of
+shape type ``NONE``, and by its sources the router reads such a box as a path with the extended
+end style, half a width (9 nm on M2) beyond each end. The router therefore saw ``_07692_``'s wire
+start at x = 7.501 um, over ``net3499``'s end, as a side-by-side run 18 nm away, which its rules
+allow, and never as a corner. The held boxes need a shape type that the router reads with truncated
+ends, so that it sees each held shape as it is. That change means the whole route again.
 
 The project's checks passed on the same database (``make`` with ``CHECK_ODB`` and ``CLOCK_ODB``
 on ``revision_b_final.odb``): scan shift through all 16 chains (15 of 656 or 657 flops on
@@ -588,9 +600,9 @@ nets were rerouted with the changed nets.
 Still open
 ----------
 
-* DRC: 267 corner-to-corner spacing markers on M2 and M3 in the probe's 52 windows, which the
-  detailed router does not see. Their nets and cause are to be traced, and the fix belongs in the
-  route, followed by the whole route again.
+* DRC: 267 corner-to-corner spacing markers on M2 and M3 in the probe's 52 windows, each between a
+  rerouted net and a held one, which the router did not see because it reads a held box with
+  extended ends. The held boxes need truncated ends, then the whole route again.
 * The sign-off run of ``signoff/honiton_noc_rev_b.toml`` with ``--record``, with IR drop, ``rtl``
   and the timing audit, then revision B's hand-off views (``make signoff-b``) and the release run.
 * Hold at FF is 1.1 ps on the flow's extraction, thinner than revision A's 1.6 ps.

@@ -544,7 +544,7 @@ Sign-off probe and project checks
 
 On run 16's final database, ``signoff run signoff/honiton_noc_rev_b.toml --only
 slack,electrical,routing,lvs,frozen,equiv,drc -j 12`` was run as a probe in a folder of its own.
-It is not the sign-off run and records nothing. The tool's lines::
+It is not the sign-off run and records nothing. The tool's lines, in the order they came::
 
     PASS  equiv        6 of 6 items passed, 156 s
     FAIL  frozen       4 of 5 items passed, 300 s
@@ -559,6 +559,22 @@ It is not the sign-off run and records nothing. The tool's lines::
             fail rule/M3.S.6: 203 of 'Min. corner-to-corner spacing between two M3 : 20nm' at
             (9.35, 91.42) in honiton_noc, (6.22, 89.70) in honiton_noc, (5.79, 93.82) in
             honiton_noc and 200 more; stock blocks have none
+
+The probe's ``routing`` item came last::
+
+    FAIL  routing      5 of 8 items passed, 1319 s
+            fail rules/Corner_Spacing/M2: 261 in .../routing/violations.txt: _00426_ and net3691
+            at 106.981 84.375 um, _00719_ and _21979_ at 53.953 116.973 um, ... and 258 more
+            fail rules/Corner_Spacing/M3: 789 in .../routing/violations.txt: ... and 786 more
+            fail rules/Corner_Spacing/M4: 16 in .../routing/violations.txt: ... and 13 more
+    figures: wire_length_um=6.1904e+05 period_ns=1.1765 setup_slack_ns=0.01109 hold_slack_ns=0.001146
+    SIGNOFF FAIL honiton_noc_rev_b (not signed off): 4 passed; failed: frozen, routing, drc
+
+so the whole block has 1,066 corner-spacing misses by the kit's own routing rules, the same case as
+the DRC deck's markers below. Sign-off's figures agree with the flow's: setup +11.1 ps and hold
++1.1 ps. Its wire length, 619,040 um, is 131,030 um (27%) more than revision A's 488,010 um for
+2.51% of the cells changed; how much of that the rerouted nets' detours around held wires make up
+has not been measured.
 
 ``slack`` passing means setup at SS and hold at FF in both modes at revision B's budgets, on
 sign-off's own extraction. ``frozen`` failed only because the table excepted the fill, which did
@@ -606,3 +622,4 @@ Still open
 * The sign-off run of ``signoff/honiton_noc_rev_b.toml`` with ``--record``, with IR drop, ``rtl``
   and the timing audit, then revision B's hand-off views (``make signoff-b``) and the release run.
 * Hold at FF is 1.1 ps on the flow's extraction, thinner than revision A's 1.6 ps.
+* Wire length: 619,040 um against revision A's 488,010 um (sign-off's figure), not yet explained.

@@ -570,7 +570,8 @@ The probe's ``routing`` item came last::
     figures: wire_length_um=6.1904e+05 period_ns=1.1765 setup_slack_ns=0.01109 hold_slack_ns=0.001146
     SIGNOFF FAIL honiton_noc_rev_b (not signed off): 4 passed; failed: frozen, routing, drc
 
-so the whole block has 1,066 corner-spacing misses by the kit's own routing rules, the same case as
+so the whole block has 1,066 corner-spacing misses by the kit's own routing rules. By the net names
+in the check's list, every one of them lies between a rerouted net and a held one, the same case as
 the DRC deck's markers below. Sign-off's figures agree with the flow's: setup +11.1 ps and hold
 +1.1 ps. Its wire length, 619,040 um, is 131,030 um (27%) more than revision A's 488,010 um for
 2.51% of the cells changed; how much of that the rerouted nets' detours around held wires make up

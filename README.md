@@ -32,7 +32,7 @@ The RTL is frozen as of commit `d83d036`. The revision A column comes from run 1
 | Scan | full scan, 16 chains, per domain | 15 chains of 656 or 657 on `clk`, one of 556 on `cfg_clk`; shift passes on the routed netlist | 16 chains unchanged; shift passes on the routed netlist (run 16) | `make scan-shift` |
 | Static IR drop | at most 3% per rail | 1.92% worst, on `VDD` (estimate: typical SRAM view) | not measured | sign-off `ir` |
 | Power | (none) | 92.5 mW on the `workload` run (estimate: typical SRAM view) | not measured | sign-off `power` |
-| Routing, DRC, LVS | clean | router 0 markers; sign-off routing, LVS (metal traced to pins, no device extraction on ASAP7) and DRC (52 of 260 windows drawn, stock-block rules not judged) pass | router 0 markers (run 16); every other net keeps revision A's wires; LVS passes; **routing and DRC fail**: 1,066 corner-spacing misses on M2 to M4, 267 of them in DRC's windows (probe run), each between a rerouted and a held net | sign-off |
+| Routing, DRC, LVS | clean | router 0 markers; sign-off routing, LVS (metal traced to pins, no device extraction on ASAP7) and DRC (52 of 260 windows drawn, stock-block rules not judged) pass | router 0 markers (run 16); every other net keeps revision A's wires; LVS passes; **routing and DRC fail** (probe run): 1,066 corner-spacing misses on M2 to M4 by the routing check and 267 corner-to-corner markers in DRC's 52 windows, each between a rerouted and a held net | sign-off |
 | Equivalence | proved equal to the RTL | `equiv` proved; `rtl` 33,632 of 33,650 points proved, 18 on random runs | `equiv` passes on its netlist (probe run); `rtl` not run | sign-off `equiv`, `rtl` |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | same RTL | `make test` |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | same RTL | `make test` |

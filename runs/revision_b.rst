@@ -595,12 +595,18 @@ y = 92.178 to 92.196 um, and ``_07692_`` (held) starts at x = 7.510 um at y = 92
 looked at are the same shape of case (``_07352_`` against ``_14467_``, ``_38562_`` against
 ``_38581_``).
 
-The cause is in how the scratch session holds a wire. Each held segment is a special-wiring box of
-shape type ``NONE``, and by its sources the router reads such a box as a path with the extended
-end style, half a width (9 nm on M2) beyond each end. The router therefore saw ``_07692_``'s wire
-start at x = 7.501 um, over ``net3499``'s end, as a side-by-side run 18 nm away, which its rules
-allow, and never as a corner. The held boxes need a shape type that the router reads with truncated
-ends, so that it sees each held shape as it is. That change means the whole route again.
+The first reading was that the held boxes caused it. Each held segment is a special-wiring box of
+shape type ``NONE``, and by its sources the router reads such a box as a path with the extended end
+style, half a width (9 nm on M2) beyond each end, so it would have seen ``_07692_``'s wire start at
+x = 7.501 um, over ``net3499``'s end, as a side-by-side run 18 nm away instead of a corner. A probe
+tested that: in a scratch session of the export's DEF with every other net held, it routed only the
+228 rerouted nets of the 267 markers (6 passes, 6 threads), once with the held boxes as ``NONE`` and
+once as ``COREWIRE``, which the router reads with truncated ends, and counted the corners under
+20 nm between their new M2 and M3 shapes and held shapes. ``NONE`` gave 570 on 146 nets and
+``COREWIRE`` 470 on 141 nets. The end style is thus at most a small part of it: the router keeps
+corner spacing between its own nets, as revision A's clean routing item shows, but evidently not
+against held special wiring. The cause is not established. Holding the nets as fixed regular wiring
+instead of special wiring is the next thing to try, on the same probe, before the whole route again.
 
 The project's checks passed on the same database (``make`` with ``CHECK_ODB`` and ``CLOCK_ODB``
 on ``revision_b_final.odb``): scan shift through all 16 chains (15 of 656 or 657 flops on
@@ -617,9 +623,10 @@ nets were rerouted with the changed nets.
 Still open
 ----------
 
-* DRC: 267 corner-to-corner spacing markers on M2 and M3 in the probe's 52 windows, each between a
-  rerouted net and a held one, which the router did not see because it reads a held box with
-  extended ends. The held boxes need truncated ends, then the whole route again.
+* Routing and DRC: 1,066 corner-spacing misses on M2 to M4 and 267 corner-to-corner markers in the
+  DRC deck's 52 windows, each between a rerouted net and a held one. The router does not keep corner
+  spacing against the held special wiring; truncated ends on the held boxes did not cure it in a
+  probe. Held nets as fixed regular wiring are to be tried, then the whole route again.
 * The sign-off run of ``signoff/honiton_noc_rev_b.toml`` with ``--record``, with IR drop, ``rtl``
   and the timing audit, then revision B's hand-off views (``make signoff-b``) and the release run.
 * Hold at FF is 1.1 ps on the flow's extraction, thinner than revision A's 1.6 ps.

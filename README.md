@@ -47,7 +47,7 @@ Revision B, the change order, is a script on revision A's final database (`make 
 
 Open:
 
-* Revision B is routed, meets timing and passes the project's checks, but fails DRC. Held wires beside pins that rerouted nets must reach stalled every earlier scratch route, and a wider covering rule would reroute two thirds of the block, so the scratch route releases the held nets in its markers after eight passes and routes them in a further round, each round in a process of its own (a second round in the same session kept the first round's pin access and stopped on the released port and SRAM pins, DRT-0218). In run 16 the first round ended at 436 markers with 18 held nets in them, the second routed those 18 and fell to 1 marker by pass 19, and the third, with that marker's net ripped up, ended with none. The splice copied 15,338 wires and left the other 51,181 nets' wires exactly as revision A's. A timing ECO of 33 SLVT swaps on the routed database, a scripted stage as revision A's, closed setup (-31.9 ps before). A probe with `signoff run --only` passed `slack`, `electrical`, `lvs` and `equiv`, and `frozen` once the table no longer excepted the unchanged fill, but `drc` found 64 M2 and 203 M3 corner-to-corner spacing markers in its 52 windows and `routing` 1,066 corner-spacing misses on M2 to M4 across the block, each between a rerouted net and a held one: the scratch session holds a wire as special-wiring boxes that the router reads with ends extended by half a width, so it took a corner 19.7 nm apart for a legal side-by-side run. The held boxes need truncated ends and the route must run again; then the `--record` sign-off run (`make signoff-b`) and the release run ([Revision B ECO](runs/revision_b.rst)).
+* Revision B is routed, meets timing and passes the project's checks, but fails DRC. Held wires beside pins that rerouted nets must reach stalled every earlier scratch route, and a wider covering rule would reroute two thirds of the block, so the scratch route releases the held nets in its markers after eight passes and routes them in a further round, each round in a process of its own (a second round in the same session kept the first round's pin access and stopped on the released port and SRAM pins, DRT-0218). In run 16 the first round ended at 436 markers with 18 held nets in them, the second routed those 18 and fell to 1 marker by pass 19, and the third, with that marker's net ripped up, ended with none. The splice copied 15,338 wires and left the other 51,181 nets' wires exactly as revision A's. A timing ECO of 33 SLVT swaps on the routed database, a scripted stage as revision A's, closed setup (-31.9 ps before). A probe with `signoff run --only` passed `slack`, `electrical`, `lvs` and `equiv`, and `frozen` once the table no longer excepted the unchanged fill, but `drc` found 64 M2 and 203 M3 corner-to-corner spacing markers in its 52 windows and `routing` 1,066 corner-spacing misses on M2 to M4 across the block, each between a rerouted net and a held one. The router does not keep corner spacing against the held special wiring; the half-width end extension with which it reads a held box was tested and is at most a small part of it (570 against 470 corners under 20 nm in a probe route of the 228 nets involved). The cause is not established; holding the nets as fixed regular wiring is the next thing to try, and the route must run again; then the `--record` sign-off run (`make signoff-b`) and the release run ([Revision B ECO](runs/revision_b.rst)).
 * Release 1.0 has not been made. Run 15 was started as the release run (`make -j2 signoff` in a clean clone in an empty build folder), but `signoff` refuses `--record` together with `--release`, since a release compares its figures with the committed record, so revision A's sign-off run stopped at once. Make ended after 158 minutes, once revision B's ECO beside it had finished, with revision A built to GDS, its hand-off views written and its project checks passed. `make signoff SIGNOFF_FLAGS=--release` then went on in the same folder at commit `b7bd419`, which changes only the Makefile's comment and this README, and redid no stage. Revision A's `--release` sign-off passed there after 3 hours 20 minutes on 3 cores. Its revision B route was stopped as above, so revision B has neither its `--record` run nor its release run, and the wall time of one whole `make signoff` is still not known.
 * Equivalence: on revision A, `rtl` proves 33,632 of 33,650 compare points. The other 18, bit 6 of each partition size in the fabric's copy of the configuration, rest on 64 random runs of 20,000 cycles. No accepted partition write reaches 64, so these flops read 0 from the first move after a fabric reset, but they have no reset, so the proof cannot take 0 as their start value. The 252 next-state proofs that read them assume that value. `equiv` is a full proof.
 * The timing ECO of revision A only swaps threshold voltages. The 934,810 router markers of run 11's resizing ECO were traced to extraction, which rewrites every wire in the session's database, so an ECO that routes must write its database from a session that never extracted ([Routing runs](runs/routing.rst)).

@@ -1,4 +1,4 @@
-# Revision B's changed nets routed in a scratch session, every other net held as special wiring
+# Revision B's changed nets routed in a scratch session, every other net held as fixed wiring
 import bisect
 import json
 import os
@@ -25,6 +25,33 @@ if not 1 <= round_number <= last_round:
     sys.exit(f"revision_b_held: no round {round_number}")
 round_def = os.path.join(flow_dir, "revision_b_held.def" if round_number == 1 else f"revision_b_round{round_number - 1}.def")
 released_listing = os.path.join(flow_dir, "revision_b_released.json")
+with open(os.path.join(flow_dir, "revision_b_changed_nets.txt")) as listing:
+    changed = set(listing.read().split())
+
+# Held nets keep their wires as FIXED regular wiring, which the router neither rips up nor changes.
+# They were special wiring at first, but the router checks no corner spacing against special wiring
+# (the routing check then found 1,066 corner-to-corner misses on M2 to M4 beside held wires), and it
+# does against fixed regular wiring. The first round marks them in the export's DEF; a later round
+# reads them as the round before it wrote them.
+if round_number == 1:
+    fixed_def = os.path.join(flow_dir, "revision_b_fixed.def")
+    marked = 0
+    with open(round_def) as source, open(fixed_def, "w") as target:
+        section = False
+        name = None
+        for line in source:
+            if line.startswith("NETS "):
+                section = True
+            elif line.startswith("END NETS"):
+                section = False
+            elif section and line.startswith("    - "):
+                name = line.split()[1].replace("\\", "")
+            elif section and "+ ROUTED " in line and name not in changed:
+                line = line.replace("+ ROUTED ", "+ FIXED ")
+                marked += 1
+            target.write(line)
+    print(f"revision_b_held: {marked} held wires marked FIXED in {os.path.basename(fixed_def)}")
+    round_def = fixed_def
 tech = Tech()
 tech.readLef(f"{platform}/lef/asap7_tech_1x_201209.lef")
 for name in ("asap7sc7p5t_28_L_1x_220121a", "asap7sc7p5t_28_SL_1x_220121a", "fakeregfile_64x64"):
@@ -33,9 +60,6 @@ design = Design(tech)
 design.readDef(round_def)
 block = design.getBlock()
 design.evalTclString(f"set_thread_count {threads}")
-
-with open(os.path.join(flow_dir, "revision_b_changed_nets.txt")) as listing:
-    changed = set(listing.read().split())
 
 
 def wire_boxes(wire):
@@ -81,41 +105,33 @@ def wire_boxes(wire):
     return segments, vias
 
 
-# Held nets: their wires become special wiring, which the router keeps and routes around. A later
-# round reads them as special nets from the DEF of the round before it.
-held = 0
-held_boxes = 0
-held_nets = set()
-for net in block.getNets():
-    if net.getName() in changed:
-        continue
-    if net.isSpecial():
-        if round_number > 1 and net.getSigType() not in ("POWER", "GROUND"):
-            held_nets.add(net.getName())
-            held_boxes += sum(len(special.getWires()) for special in net.getSWires())
-        continue
-    wire = net.getWire()
-    if wire is None or round_number > 1:
-        continue
-    segments, vias = wire_boxes(wire)
-    special = odb.dbSWire_create(net, "ROUTED")
-    for layer, x0, y0, x1, y1 in segments:
-        odb.dbSBox_create(special, layer, x0, y0, x1, y1, "NONE")
-    for via, x, y in vias:
-        odb.dbSBox_create(special, via, x, y, "NONE")
-    held_boxes += len(segments) + len(vias)
-    odb.dbWire_destroy(wire)
-    net.setSpecial()
-    held_nets.add(net.getName())
-missing = [name for name in changed if block.findNet(name) is None]
-if missing:
-    sys.exit(f"revision_b_held: changed nets not in the DEF: {missing[:10]}")
+# Held nets: every other net with a wire, each checked to be FIXED, since the router would rip up a
+# routed one
 released = {}
 if round_number > 1:
     with open(released_listing) as listing:
         released = json.load(listing)
-print(f"revision_b_held: round {round_number} from {os.path.basename(round_def)}, {len(held_nets)} nets held "
-      f"({held_boxes} shapes), {len(changed)} changed and {len(released)} released nets to route")
+held_nets = set()
+loose = []
+for net in block.getNets():
+    if net.isSpecial() or net.getName() in changed or net.getName() in released:
+        continue
+    wire = net.getWire()
+    if wire is None:
+        continue
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    decoder.next()
+    if decoder.getWireType() != "FIXED":
+        loose.append(net.getName())
+    held_nets.add(net.getName())
+if loose:
+    sys.exit(f"revision_b_held: {len(loose)} held nets not FIXED: {loose[:10]}")
+missing = [name for name in changed if block.findNet(name) is None]
+if missing:
+    sys.exit(f"revision_b_held: changed nets not in the DEF: {missing[:10]}")
+print(f"revision_b_held: round {round_number} from {os.path.basename(round_def)}, {len(held_nets)} nets held, "
+      f"{len(changed)} changed and {len(released)} released nets to route")
 
 # Guides of the changed nets from the incremental global route, then the router at the flow's layers
 design.evalTclString(f"read_guides {flow_dir}/revision_b_changed.guide")
@@ -144,27 +160,12 @@ def pin_shapes(net):
     return shapes
 
 
-def held_boxes_of(net):
-    """The held net's special wiring: segments by layer, and vias by their two metal layers"""
-    segments = []
-    vias = []
-    for special in net.getSWires():
-        for box in special.getWires():
-            if box.isVia():
-                via = box.getTechVia() or box.getBlockVia()
-                x, y = box.getViaXY()
-                vias.append((via, x, y))
-            else:
-                segments.append((box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-    return segments, vias
-
-
 # The router wants each pin's own shape under a guide on its layer (DRT-0215, DRT-0216), which
 # the old wire alone does not always give at a port or an SRAM pin
 def guide_boxes(net):
     """One guide a layer over each gcell that the net's held wire or one of its pins crosses, marked
     as connected to the terminal where it covers a pin shape on its layer"""
-    segments, vias = held_boxes_of(net)
+    segments, vias = wire_boxes(net.getWire())
     boxes = set()
     for layer, x0, y0, x1, y1 in segments + pin_shapes(net):
         # A guide on a cut layer stops the router (DRT-0229, split_indices is empty on V1)
@@ -193,8 +194,8 @@ def create_guides(net, guides):
 # Nets released by the rounds before this one: guides over their old wire and pins
 for name, guides in released.items():
     net = block.findNet(name)
-    if net is None or net.isSpecial():
-        sys.exit(f"revision_b_held: released net {name} is not a routable net in {os.path.basename(round_def)}")
+    if net is None or net.isSpecial() or net.getWire() is not None:
+        sys.exit(f"revision_b_held: released net {name} is not an unrouted net in {os.path.basename(round_def)}")
     create_guides(net, guides)
 
 
@@ -211,7 +212,7 @@ def nets_in_markers(report, nets):
 
 
 # A held wire can stand where a routed net must reach a pin, beside a pin of the same cell. Such a
-# net is released after a round: its special wiring goes, it gets guides over the gcells of its old
+# net is released after a round: its fixed wire goes, it gets guides over the gcells of its old
 # wire, and the next round routes it with the others, the nets routed before it kept as they are for
 # the router's first three passes. The first round stops after eight passes, by which the held wires'
 # markers have settled (59 of 443 after pass 7 in the first route that held every other net, and the
@@ -250,8 +251,7 @@ if (release or ripped) and round_number < last_round:
         net = block.findNet(name)
         released[name] = guide_boxes(net)
         guides += len(released[name])
-        net.destroySWires()
-        net.clearSpecial()
+        odb.dbWire_destroy(net.getWire())
     next_def = os.path.join(flow_dir, f"revision_b_round{round_number}.def")
     design.evalTclString(f"write_def {next_def}")
     with open(released_listing, "w") as listing:

@@ -225,7 +225,22 @@ drc = os.path.join(reports, f"revision_b_held_drc{'' if round_number == 1 else r
 if os.path.exists(drc):
     os.remove(drc)
 limit = f"-droute_end_iter {first_passes if round_number == 1 else later_passes} "
+
+# Held nets' terminals come off their nets for the router and go back after it. The router treats a
+# fixed net's wire end on a pin as a connection that needs one of the pin's access points inside the
+# worker, and this session's access points are not revision A's (the first fixed route stopped in
+# pass 2 on a held scan input, DRT-1231). A detached pin is an obstacle as any other net's pin. Ports
+# stay on their nets, since the router crashed reading a port without a net.
+detached = []
+for name in sorted(held_nets):
+    net = block.findNet(name)
+    for iterm in list(net.getITerms()):
+        detached.append((iterm, net))
+        iterm.disconnect()
+print(f"revision_b_held: {len(detached)} cell pins of held nets detached for the router")
 design.evalTclString(f"detailed_route {limit}-output_drc {drc} -drc_report_iter_step 1 -verbose 1")
+for iterm, net in detached:
+    iterm.connect(net)
 if not os.path.exists(drc):
     sys.exit(f"revision_b_held: round {round_number} of the router wrote no report")
 with open(drc) as report:

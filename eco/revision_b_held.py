@@ -229,18 +229,28 @@ limit = f"-droute_end_iter {first_passes if round_number == 1 else later_passes}
 # Held nets' terminals come off their nets for the router and go back after it. The router treats a
 # fixed net's wire end on a pin as a connection that needs one of the pin's access points inside the
 # worker, and this session's access points are not revision A's (the first fixed route stopped in
-# pass 2 on a held scan input, DRT-1231). A detached pin is an obstacle as any other net's pin. Ports
-# stay on their nets, since the router crashed reading a port without a net.
+# pass 2 on a held scan input, DRT-1231, and the next one after pass 0 on a held port, which the
+# fixed wire did not reach at an access point). A detached pin is an obstacle as any other net's
+# pin. A port goes on a net of its own meanwhile, since the router crashed on a port without a net.
 detached = []
 for name in sorted(held_nets):
     net = block.findNet(name)
     for iterm in list(net.getITerms()):
         detached.append((iterm, net))
         iterm.disconnect()
-print(f"revision_b_held: {len(detached)} cell pins of held nets detached for the router")
+    for bterm in list(net.getBTerms()):
+        stand_in = odb.dbNet_create(block, f"revision_b_port_{len(detached)}")
+        detached.append((bterm, net))
+        bterm.disconnect()
+        bterm.connect(stand_in)
+print(f"revision_b_held: {len(detached)} pins of held nets detached for the router")
 design.evalTclString(f"detailed_route {limit}-output_drc {drc} -drc_report_iter_step 1 -verbose 1")
-for iterm, net in detached:
-    iterm.connect(net)
+for term, net in detached:
+    if isinstance(term, odb.dbBTerm):
+        stand_in = term.getNet()
+        term.disconnect()
+        odb.dbNet_destroy(stand_in)
+    term.connect(net)
 if not os.path.exists(drc):
     sys.exit(f"revision_b_held: round {round_number} of the router wrote no report")
 with open(drc) as report:

@@ -194,11 +194,11 @@ by construction.
    the new cells to the supplies, lists every net of two or more pins without a wire (the nets to
    route), writes their guides from the incremental global route, and writes the DEF.
 2. ``eco/revision_b_held.py`` reads the kit's LEFs and that DEF in a scratch session, since the
-   detailed router crashed on a database read back from ``.odb``. It turns every other routed net
-   into a special net whose wires become special wiring, shape by shape, with the patches that the
-   path iterator skips taken from the wire's encoding. The router keeps special wiring as it is and
-   routes around it. The script then reads the guides and runs the detailed router with the flow's
-   routing layers.
+   detailed router crashed on a database read back from ``.odb``. Every other routed net is held:
+   up to run 16 it became a special net whose wires were special wiring, shape by shape, and since
+   run 17 its wire stays as it is with the ``FIXED`` type (see "Corner spacing against held wires"
+   below). The router keeps either as it is and routes around it. The script then reads the guides
+   and runs the detailed router with the flow's routing layers.
 3. ``eco/revision_b_splice.py`` opens ``revision_b.odb`` and the scratch result and copies each
    routed net's wire across, opcode by opcode, with layers and vias taken by name and junctions
    renumbered. It checks each copy against its source, and compares the encoding of every other
@@ -573,9 +573,13 @@ The probe's ``routing`` item came last::
 so the whole block has 1,066 corner-spacing misses by the kit's own routing rules. By the net names
 in the check's list, every one of them lies between a rerouted net and a held one, the same case as
 the DRC deck's markers below. Sign-off's figures agree with the flow's: setup +11.1 ps and hold
-+1.1 ps. Its wire length, 619,040 um, is 131,030 um (27%) more than revision A's 488,010 um for
-2.51% of the cells changed; how much of that the rerouted nets' detours around held wires make up
-has not been measured.
++1.1 ps. Its wire length, 619,040 um, is 131,030 um (27%) more than revision A's 488,010 um. A probe
+script summed each net's wire in both final databases (the database's own lengths, 488,578 and
+619,707 um): the 857 new nets, mostly the repeaters' long wires from group 0's new pins down to
+the port registers, carry 118,541 um, the other rerouted nets 181,794 um against 169,210 um in
+revision A (+12,584 um, 7.4%), and the 51,181 held nets exactly revision A's 319,179 um. The
+growth is thus the change order's own wire, and the detours of the rerouted nets are a small part
+of it.
 
 ``slack`` passing means setup at SS and hold at FF in both modes at revision B's budgets, on
 sign-off's own extraction. ``frozen`` failed only because the table excepted the fill, which did
@@ -605,8 +609,7 @@ once as ``COREWIRE``, which the router reads with truncated ends, and counted th
 20 nm between their new M2 and M3 shapes and held shapes. ``NONE`` gave 570 on 146 nets and
 ``COREWIRE`` 470 on 141 nets. The end style is thus at most a small part of it: the router keeps
 corner spacing between its own nets, as revision A's clean routing item shows, but evidently not
-against held special wiring. The cause is not established. Holding the nets as fixed regular wiring
-instead of special wiring is the next thing to try, on the same probe, before the whole route again.
+against held special wiring.
 
 The project's checks passed on the same database (``make`` with ``CHECK_ODB`` and ``CLOCK_ODB``
 on ``revision_b_final.odb``): scan shift through all 16 chains (15 of 656 or 657 flops on
@@ -620,6 +623,62 @@ order, the SRAMs in place, the outline identical, and 1,609 of 62,930 standard c
 ``clk``'s mean insertion delay at SS rose by 14.7 ps over revision A's 291.1 ps, since some clock
 nets were rerouted with the changed nets.
 
+Corner spacing against held wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's own checker (``drt::check_drc``, which sign-off's routing item runs in tiles) was then
+run on one window, 6 by 5 um at (104, 82) um around the first marker of sign-off's list, on
+three databases with the same shapes:
+
+==================================================  ====================
+Database                                            Corner Spacing
+==================================================  ====================
+final database, every net routed wiring            4
+scratch result, held nets as special wiring         0
+final database with the held nets' wires FIXED      4
+==================================================  ====================
+
+The checker does not look for corner spacing between a routed shape and special wiring, and it does
+against fixed regular wiring. DEF's ``FIXED`` wire type says that a tool may not change the wire,
+and by its sources the router reads such a net as fixed and never rips it up. The scratch route now
+holds every other net that way: its first round copies the export's DEF with ``+ ROUTED`` turned
+into ``+ FIXED`` on each held net, checks that every held net's wire reads back as ``FIXED``, and
+a released net loses its fixed wire instead of its special wiring.
+
+The probe of the 228 nets was run again with the held nets fixed (8 threads). It ended with no
+marker after four passes (1,519, 40, 8 and 0 markers; 22.9, 20.4, 1.6 and 0.3 minutes), and a
+script found every one of the 51,199 fixed wires shape for shape as the export wrote it. The
+router's checker on the whole result found 42 corner-spacing markers, none of them on the 228
+routed nets. The result has 15,092 changed nets without wires, and the checker's markers depend on
+its window (a window around two of the 42 found neither, nor does revision A's final database give
+the same list in such a window as sign-off's tiled check does), so they were not read further. The
+corner count by the probe's own script rose from 470 to 1,044, which shows that script to count
+shapes of a net's own polygon as corners, so it was not used again.
+
+The first whole route with fixed held wires (run 17, commit ``3d3e20e``, 12 threads) reported
+34,386 markers after pass 0 (20.7 minutes, against 21,067 in 17.4 minutes with special wiring),
+since the router now sees the end-of-line keep-outs and spacings to held wires, and 3,117 after
+pass 1 (25.7 minutes, against 6,455), 962 of them with a held net. Pass 2 then stopped::
+
+    [ERROR DRT-1231] Pin g_backbone\[2\].u_backbone.slot_flit\[373\]$_DFFE_PP_/SI does not have access point
+
+The pin is on ``_06285_``, a held net whose fixed M2 wire ends on it. By its sources, the router
+takes a wire end on a pin as a connection and wants one of the pin's access points inside the
+worker's box. It computes access points per cell pattern in its own session, and this session's
+differ from revision A's: revision A's final database has one for that pin. With special wiring
+the router never looked at a held net's pins. The scratch session now takes the held nets' cell
+pins off their nets for the router and connects them again after it, so that such a pin is an
+obstacle like any other net's pin. Ports first stayed on their nets, since the router crashed
+(signal 11 in ``processBTermsAboveTopLayer``) on a port without a net. That route (commit
+``ac15a6a``) reported 36,418 markers after pass 0 (27.0 minutes) and then stopped in the
+router's connectivity check::
+
+    Error: req5_flit[103] 1 pin not visited #guides = 18
+    Error: checkConnectivity break, net req5_flit[103]
+
+The held wire of that group 1 port does not end on the port's access point of this session either.
+Each held port now goes on a single-pin net of its own for the router, and back to its net after.
+
 Still open
 ----------
 
@@ -630,4 +689,3 @@ Still open
 * The sign-off run of ``signoff/honiton_noc_rev_b.toml`` with ``--record``, with IR drop, ``rtl``
   and the timing audit, then revision B's hand-off views (``make signoff-b``) and the release run.
 * Hold at FF is 1.1 ps on the flow's extraction, thinner than revision A's 1.6 ps.
-* Wire length: 619,040 um against revision A's 488,010 um (sign-off's figure), not yet explained.

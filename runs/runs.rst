@@ -90,6 +90,10 @@ B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7
       routed database
 16    sign-off probe (``--only``): slack,     DRC fails                                                         267 M2/M3
       electrical, LVS, equiv pass                                                                               corner spacing
+17    scratch route, held nets as FIXED       stopped in                                                 DRT-1231
+      wiring                                  pass 2
+17    held nets' cell pins detached for the   stopped after                                              36,418
+      router                                  pass 0
 ====  ======================================  ===============  ==========  ==========  ======  ========  =====  ===============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and
@@ -125,6 +129,12 @@ other net's wire, and on extracted wires revision B missed setup by 31.9 ps at n
 A timing ECO of 33 threshold-voltage swaps on the routed database closed it at +11.1 ps by the
 flow's own timing. A probe of sign-off then passed its timing, LVS and equivalence and found
 corner-to-corner spacing markers on M2 and M3 (Revision B ECO).
+
+Run 17 is revision B's scratch route again on the project's build folder, with the held nets as
+fixed regular wiring instead of special wiring, since the router checks no corner spacing against
+special wiring. Its first try stopped in pass 2 on a held net's pin (DRT-1231), the second, with
+the held nets' cell pins detached for the router, on a held port after pass 0, and the third puts
+each held port on a net of its own for the router as well (Revision B ECO).
 
 Run 14 is revision B on run 13's final database, with every east port at the revised budgets. Its
 first ECO rerouted the changed nets and the pin strip beside group 0's new pins, and its scratch

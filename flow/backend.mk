@@ -132,12 +132,20 @@ $(FLOW_DIR)/revision_b_held.inputs: $(FLOW_DIR)/revision_b.odb eco/revision_b_ro
 	$(call back_inputs,route)
 
 # Each round of the router in a process of its own; a round that releases held nets writes the DEF
-# that the next one reads, and the last round writes the database
+# that the next one reads, and the last round writes the database. A round that released nets on the
+# same inputs is not run again, so that a route stopped between rounds goes on from the next one.
 $(FLOW_DIR)/revision_b_held.odb: $(FLOW_DIR)/revision_b_held.inputs | $(FLOW_LIBS)
-	REVISION_B_STEP=export $(call back_run,eco/revision_b_route.tcl,revision_b_export)
-	rm -f $@ $(FLOW_DIR)/revision_b_round*.def $(FLOW_DIR)/revision_b_released.json $(FLOW_DIR)/revision_b_held_*.log
+	if ! cmp -s $< $(FLOW_DIR)/revision_b_rounds.inputs; then \
+	  rm -f $(FLOW_DIR)/revision_b_rounds.inputs; \
+	  REVISION_B_STEP=export $(call back_run,eco/revision_b_route.tcl,revision_b_export); \
+	  rm -f $@ $(FLOW_DIR)/revision_b_round*.def $(FLOW_DIR)/revision_b_released.json $(FLOW_DIR)/revision_b_held*.log; \
+	  cp $< $(FLOW_DIR)/revision_b_rounds.inputs; \
+	fi
 	for round in 1 2 3; do \
 	  log=revision_b_held$$([ $$round = 1 ] || echo _$$round); \
+	  if grep -qs "^revision_b_held: released" $(FLOW_DIR)/$$log.log; then \
+	    echo "revision_b_held: round $$round released its nets on these inputs before, not run again"; continue; \
+	  fi; \
 	  REVISION_B_ROUND=$$round $(call python_run,eco/revision_b_held.py,$$log); \
 	  grep "^revision_b_held:" $(FLOW_DIR)/$$log.log; \
 	  [ -f $@ ] && break; \

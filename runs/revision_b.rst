@@ -679,13 +679,44 @@ router's connectivity check::
 The held wire of that group 1 port does not end on the port's access point of this session either.
 Each held port now goes on a single-pin net of its own for the router, and back to its net after.
 
+With that (commit ``6d20e9f``) the first round ran its eight passes:
+
+=====  =======  ==========  =====  =======  ==========
+Pass   Markers  Time        Pass   Markers  Time
+=====  =======  ==========  =====  =======  ==========
+0      36,446   25.3 min    4      565      5.1 min
+1      4,966    29.7 min    5      449      4.2 min
+2      2,310    17.7 min    6      381      4.4 min
+3      792      8.5 min     7      341      3.5 min
+=====  =======  ==========  =====  =======  ==========
+
+and ended after pass 8 with 333 markers (108.9 minutes in all). From pass 1 to pass 3 the markers
+with a held net fell from 1,514 (488 held nets) to 69 (33 held nets), and at the end none has a
+held net in it, against 59 markers with 18 held nets at the same point with special wiring. The
+333 are 160 end-of-line keep-outs, 79 shorts, 46 metal spacings, 37 end-of-line spacings, 9 cut
+spacings and 2 cut shorts between routed nets, so the round ripped up the 159 routed nets in them
+for a second round. That round stopped in pass 0::
+
+    [ERROR DRT-1231] Pin u_rsp_dist.entry1_flit\[19\]$_DFF_P_/D does not have access point
+
+``_00905_`` is a changed net, routed in the first round, whose wire ends on that pin where the
+first round's session had an access point and the second round's session has none inside the
+worker. The router computes access points once per cell pattern and skips pins without a net, and
+which pins of a pattern's first cell are detached decides what the pattern gets, so the same pin
+can have different access points in two sessions. The route is therefore not finished. The next
+steps are to give the first round enough passes to end without markers, so that no later round
+reads routed wires back, or to rip up, at the start of a later round, every routed net whose wire
+ends on a pin without an access point in that session.
+
 Still open
 ----------
 
-* Routing and DRC: 1,066 corner-spacing misses on M2 to M4 and 267 corner-to-corner markers in the
-  DRC deck's 52 windows, each between a rerouted net and a held one. The router does not keep corner
-  spacing against the held special wiring; truncated ends on the held boxes did not cure it in a
-  probe. Held nets as fixed regular wiring are to be tried, then the whole route again.
+* Routing and DRC: run 16's database has 1,066 corner-spacing misses on M2 to M4 and 267
+  corner-to-corner markers in the DRC deck's 52 windows, each between a rerouted net and a held
+  one, because the router checks no corner spacing against special wiring. The route with the held
+  nets as fixed wiring (run 17) ended its first round with no marker against a held net and 333
+  between routed nets, and its second round stopped on DRT-1231 (see above), so revision B has no
+  routed database of that kind yet.
 * The sign-off run of ``signoff/honiton_noc_rev_b.toml`` with ``--record``, with IR drop, ``rtl``
   and the timing audit, then revision B's hand-off views (``make signoff-b``) and the release run.
 * Hold at FF is 1.1 ps on the flow's extraction, thinner than revision A's 1.6 ps.

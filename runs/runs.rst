@@ -94,6 +94,10 @@ B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7
       wiring                                  pass 2
 17    held nets' cell pins detached for the   stopped after                                              36,418
       router                                  pass 0
+17    held ports on nets of their own for     round 1                                                    333
+      the router, first round (8 passes)
+17    second round, 159 ripped nets           stopped in                                                 DRT-1231
+                                              pass 0
 ====  ======================================  ===============  ==========  ==========  ======  ========  =====  ===============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and
@@ -134,7 +138,9 @@ Run 17 is revision B's scratch route again on the project's build folder, with t
 fixed regular wiring instead of special wiring, since the router checks no corner spacing against
 special wiring. Its first try stopped in pass 2 on a held net's pin (DRT-1231), the second, with
 the held nets' cell pins detached for the router, on a held port after pass 0, and the third puts
-each held port on a net of its own for the router as well (Revision B ECO).
+each held port on a net of its own for the router as well. Its first round ended with 333 markers,
+none of them against a held net, and its second round stopped on a pin whose access point differs
+from the first round's session (Revision B ECO).
 
 Run 14 is revision B on run 13's final database, with every east port at the revised budgets. Its
 first ECO rerouted the changed nets and the pin strip beside group 0's new pins, and its scratch

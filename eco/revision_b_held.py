@@ -2,6 +2,7 @@
 import bisect
 import json
 import os
+import re
 import sys
 import time
 
@@ -31,27 +32,28 @@ with open(os.path.join(flow_dir, "revision_b_changed_nets.txt")) as listing:
 # Held nets keep their wires as FIXED regular wiring, which the router neither rips up nor changes.
 # They were special wiring at first, but the router checks no corner spacing against special wiring
 # (the routing check then found 1,066 corner-to-corner misses on M2 to M4 beside held wires), and it
-# does against fixed regular wiring. The first round marks them in the export's DEF; a later round
-# reads them as the round before it wrote them.
-if round_number == 1:
-    fixed_def = os.path.join(flow_dir, "revision_b_fixed.def")
-    marked = 0
-    with open(round_def) as source, open(fixed_def, "w") as target:
-        section = False
-        name = None
-        for line in source:
-            if line.startswith("NETS "):
-                section = True
-            elif line.startswith("END NETS"):
-                section = False
-            elif section and line.startswith("    - "):
-                name = line.split()[1].replace("\\", "")
-            elif section and "+ ROUTED " in line and name not in changed:
-                line = line.replace("+ ROUTED ", "+ FIXED ")
-                marked += 1
-            target.write(line)
-    print(f"revision_b_held: {marked} held wires marked FIXED in {os.path.basename(fixed_def)}")
-    round_def = fixed_def
+# does against fixed regular wiring. The first round marks the unchanged nets in the export's DEF. A
+# later round marks every net with a wire, those routed by the rounds before it too, since a routed
+# wire read back from DEF ends where that session's access point was and the router stops on a pin
+# whose access point differs in the new session (DRT-1231 in the second round of run 17).
+fixed_def = os.path.join(flow_dir, f"revision_b_fixed{'' if round_number == 1 else round_number}.def")
+marked = 0
+with open(round_def) as source, open(fixed_def, "w") as target:
+    section = False
+    name = None
+    for line in source:
+        if line.startswith("NETS "):
+            section = True
+        elif line.startswith("END NETS"):
+            section = False
+        elif section and line.startswith("    - "):
+            name = line.split()[1].replace("\\", "")
+        elif section and "+ ROUTED " in line and (round_number > 1 or name not in changed):
+            line = line.replace("+ ROUTED ", "+ FIXED ")
+            marked += 1
+        target.write(line)
+print(f"revision_b_held: {marked} held wires marked FIXED in {os.path.basename(fixed_def)}")
+round_def = fixed_def
 tech = Tech()
 tech.readLef(f"{platform}/lef/asap7_tech_1x_201209.lef")
 for name in ("asap7sc7p5t_28_L_1x_220121a", "asap7sc7p5t_28_SL_1x_220121a", "fakeregfile_64x64"):
@@ -105,8 +107,8 @@ def wire_boxes(wire):
     return segments, vias
 
 
-# Held nets: every other net with a wire, each checked to be FIXED, since the router would rip up a
-# routed one
+# Held nets: every net with a wire, each checked to be FIXED, since the router would rip up a routed
+# one. In the first round no changed net has a wire yet.
 released = {}
 if round_number > 1:
     with open(released_listing) as listing:
@@ -114,11 +116,13 @@ if round_number > 1:
 held_nets = set()
 loose = []
 for net in block.getNets():
-    if net.isSpecial() or net.getName() in changed or net.getName() in released:
+    if net.isSpecial():
         continue
     wire = net.getWire()
     if wire is None:
         continue
+    if round_number == 1 and net.getName() in changed:
+        sys.exit(f"revision_b_held: changed net {net.getName()} has a wire in the export")
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
     decoder.next()
@@ -130,11 +134,30 @@ if loose:
 missing = [name for name in changed if block.findNet(name) is None]
 if missing:
     sys.exit(f"revision_b_held: changed nets not in the DEF: {missing[:10]}")
+to_route = sorted((changed | set(released)) - held_nets)
 print(f"revision_b_held: round {round_number} from {os.path.basename(round_def)}, {len(held_nets)} nets held, "
-      f"{len(changed)} changed and {len(released)} released nets to route")
+      f"{len(to_route)} changed or released nets to route")
 
-# Guides of the changed nets from the incremental global route, then the router at the flow's layers
-design.evalTclString(f"read_guides {flow_dir}/revision_b_changed.guide")
+# Guides of the changed nets from the incremental global route, then the router at the flow's layers.
+# A later round keeps the guides of the changed nets that it routes and drops those of the held ones.
+# A released net gets guides over its old wire below instead.
+guide_file = os.path.join(flow_dir, "revision_b_changed.guide")
+if round_number > 1:
+    wanted = set(to_route) - set(released)
+    guide_file = os.path.join(flow_dir, f"revision_b_round{round_number}.guide")
+    kept = set()
+    with open(os.path.join(flow_dir, "revision_b_changed.guide")) as source, open(guide_file, "w") as target:
+        keep = False
+        for line in source:
+            if line.strip() and not re.match(r"[(0-9)]", line):
+                keep = line.strip() in wanted
+                if keep:
+                    kept.add(line.strip())
+            if keep:
+                target.write(line)
+    if kept != wanted:
+        sys.exit(f"revision_b_held: changed nets to route without guides: {sorted(wanted - kept)[:10]}")
+design.evalTclString(f"read_guides {guide_file}")
 design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
 grid = block.getGCellGrid()
 grid_x = sorted(grid.getGridX())
@@ -191,12 +214,14 @@ def create_guides(net, guides):
             guide.setIsConnectedToTerm(True)
 
 
-# Nets released by the rounds before this one: guides over their old wire and pins
+# Nets released by the round before this one: guides over their old wire and pins. Those released
+# earlier were routed since and are held now.
 for name, guides in released.items():
     net = block.findNet(name)
-    if net is None or net.isSpecial() or net.getWire() is not None:
-        sys.exit(f"revision_b_held: released net {name} is not an unrouted net in {os.path.basename(round_def)}")
-    create_guides(net, guides)
+    if net is None or net.isSpecial():
+        sys.exit(f"revision_b_held: released net {name} is not a signal net in {os.path.basename(round_def)}")
+    if name in to_route:
+        create_guides(net, guides)
 
 
 def nets_in_markers(report, nets):
@@ -213,13 +238,13 @@ def nets_in_markers(report, nets):
 
 # A held wire can stand where a routed net must reach a pin, beside a pin of the same cell. Such a
 # net is released after a round: its fixed wire goes, it gets guides over the gcells of its old
-# wire, and the next round routes it with the others, the nets routed before it kept as they are for
-# the router's first three passes. The first round stops after eight passes, by which the held wires'
-# markers have settled (59 of 443 after pass 7 in the first route that held every other net, and the
-# same 55 from pass 8 to pass 10).
-# A later round stops after pass 24: the second round on this ECO was down to its last marker in
-# pass 19 and held it in place to pass 31, when it was stopped, at about 80 s a pass.
-first_passes = int(os.environ.get("DROUTE_END_ITER", "8"))
+# wire, and the next round routes it with the others. The first round runs up to 40 passes, and the
+# router ends it at the first pass without markers. Every later round starts again from pass 0 with
+# its own access points, which costs about an hour, so the first round gets the passes that its
+# markers need (333 after pass 8 in run 17, none with a held net, falling by 8 to 70 a pass).
+# A later round stops after pass 24: the second round on this ECO with special wiring was down to its
+# last marker in pass 19 and held it in place to pass 31, when it was stopped, at about 80 s a pass.
+first_passes = int(os.environ.get("DROUTE_END_ITER", "40"))
 later_passes = 24
 drc = os.path.join(reports, f"revision_b_held_drc{'' if round_number == 1 else round_number}.rpt")
 if os.path.exists(drc):
@@ -258,17 +283,44 @@ with open(drc) as report:
 release = nets_in_markers(drc, held_nets)
 print(f"revision_b_held: round {round_number}, {markers} markers, {len(release)} held nets in them")
 
-# Markers left between routed nets, or a routed net and the supply, after a round that released
-# nothing: the routed nets in them lose their wires, so that the next round routes them first, in
-# its first three passes, with every other wire kept
+# Markers left between nets routed in this round, or such a net and the supply, a pin or a held net.
+# The routed nets in them and every routed net within a micron of one lose their wires, and the held
+# nets in them are released, so that the next round routes them all with room to move. In the probe
+# that ripped up only the nets in the markers and held their neighbours, the markers stood at about
+# 318 from pass 12 on.
+bbox_pattern = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)")
+marker_boxes = []
+with open(drc) as report:
+    for line in report:
+        if line.strip().startswith("bbox"):
+            match = bbox_pattern.search(line)
+            if match is None:
+                sys.exit(f"revision_b_held: marker line not read: {line.strip()}")
+            marker_boxes.append([float(value) for value in match.groups()])
+if len(marker_boxes) != markers:
+    sys.exit(f"revision_b_held: {markers} markers, {len(marker_boxes)} boxes read")
 ripped = []
-if markers and not release and round_number < last_round:
-    ripped = nets_in_markers(drc, changed | set(released))
+if markers and round_number < last_round:
+    micron = block.getDbUnitsPerMicron()
+    margin = 1.0
+    boxes = [(round((x0 - margin) * micron), round((y0 - margin) * micron),
+              round((x1 + margin) * micron), round((y1 + margin) * micron)) for x0, y0, x1, y1 in marker_boxes]
+    ripped = set(nets_in_markers(drc, set(to_route)))
+    for name in to_route:
+        wire = block.findNet(name).getWire()
+        if wire is None or name in ripped:
+            continue
+        segments, vias = wire_boxes(wire)
+        shapes = [(x0, y0, x1, y1) for _, x0, y0, x1, y1 in segments] + [(x, y, x, y) for _, x, y in vias]
+        if any(x0 <= bx1 and x1 >= bx0 and y0 <= by1 and y1 >= by0
+               for x0, y0, x1, y1 in shapes for bx0, by0, bx1, by1 in boxes):
+            ripped.add(name)
+    ripped = sorted(ripped)
     for name in ripped:
         wire = block.findNet(name).getWire()
         if wire is not None:
             odb.dbWire_destroy(wire)
-    print(f"revision_b_held: ripped up {len(ripped)} routed nets in the markers for round {round_number + 1}: {ripped[:10]}")
+    print(f"revision_b_held: ripped up {len(ripped)} routed nets in or beside the markers for round {round_number + 1}: {ripped[:10]}")
 
 if (release or ripped) and round_number < last_round:
     guides = 0
@@ -285,9 +337,11 @@ if (release or ripped) and round_number < last_round:
     print(f"revision_b_held: run time {(time.time() - started) / 60:.1f} min")
     sys.exit(0)
 
+# The splice takes the changed nets from their own listing, so a changed net that a round released
+# is listed once, there
 with open(os.path.join(flow_dir, "revision_b_released_nets.txt"), "w") as listing:
-    listing.write("".join(f"{name}\n" for name in sorted(released)))
-routed = sorted(changed) + sorted(released)
+    listing.write("".join(f"{name}\n" for name in sorted(set(released) - changed)))
+routed = sorted(changed | set(released))
 unrouted = [name for name in routed
             if block.findNet(name).getWire() is None
             and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]

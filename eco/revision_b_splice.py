@@ -31,7 +31,9 @@ with open(os.path.join(flow_dir, "revision_b_released_nets.txt")) as listing:
 
 def wire_signature(wire, junctions=True):
     """The wire's encoding, layers and vias by name, so that two databases compare. Junction numbers
-    are left out between databases, since the copy drops terminal entries and renumbers."""
+    are left out between databases, since the copy drops terminal entries and renumbers, and so is
+    the difference between FIXED and ROUTED, since the copy routes a wire that a later round of the
+    scratch route held fixed."""
     digest = hashlib.sha1()
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
@@ -39,7 +41,8 @@ def wire_signature(wire, junctions=True):
     while opcode != odb.dbWireDecoder.END_DECODE:
         item = [opcode]
         if opcode in (decoder.PATH, decoder.JUNCTION, decoder.SHORT, decoder.VWIRE):
-            item += [decoder.getLayer().getName(), decoder.getWireType()]
+            kind = decoder.getWireType()
+            item += [decoder.getLayer().getName(), "ROUTED" if kind == "FIXED" and not junctions else kind]
         if opcode in (decoder.ITERM, decoder.BTERM) and not junctions:
             opcode = decoder.next()
             continue
@@ -102,7 +105,7 @@ def copy_wire(source, net):
         index = decoder.getJunctionId()
         if opcode in (decoder.PATH, decoder.JUNCTION, decoder.SHORT):
             layer = tech.findLayer(decoder.getLayer().getName())
-            kind = decoder.getWireType()
+            kind = "ROUTED" if decoder.getWireType() == "FIXED" else decoder.getWireType()
             junction = decoder.getJunctionValue() if opcode != decoder.PATH else None
             rule = None
             if decoder.peek() == decoder.RULE:

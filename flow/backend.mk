@@ -95,7 +95,7 @@ pin-trial: $(FLOW_DIR)/3_place.odb | $(FLOW_LIBS)
 # Revision B, a script on revision A's final database. Group 0's pins move to the north third with
 # their port cells and repeaters, repair runs on global-route parasitics, and an incremental global
 # route follows. The nets that changed are then routed in a scratch session that holds every other
-# net as special wiring, their wires are copied back, and the rows are filled, extracted and streamed.
+# net as fixed wiring, their wires are copied back, and the rows are filled, extracted and streamed.
 REVISION_B_OPEN := flow/open.tcl constraints/func_rev_b.sdc flow/config.tcl flow/corners.tcl
 
 define python_run
@@ -131,8 +131,9 @@ $(FLOW_DIR)/revision_b_held.inputs: $(FLOW_DIR)/revision_b.odb eco/revision_b_ro
     $(REVISION_B_OPEN) FORCE
 	$(call back_inputs,route)
 
-# Each round of the router in a process of its own; a round that releases held nets writes the DEF
-# that the next one reads, and the last round writes the database. A round that released nets on the
+# Each round of the router in a process of its own. A round that ends with markers releases the held
+# nets in them and rips up the routed nets in and beside them, and writes the DEF that the next one
+# reads. The round that ends without markers, or the last, writes the database. A round that released nets on the
 # same inputs is not run again, so that a route stopped between rounds goes on from the next one.
 $(FLOW_DIR)/revision_b_held.odb: $(FLOW_DIR)/revision_b_held.inputs | $(FLOW_LIBS)
 	if ! cmp -s $< $(FLOW_DIR)/revision_b_rounds.inputs; then \

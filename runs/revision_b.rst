@@ -708,6 +708,50 @@ steps are to give the first round enough passes to end without markers, so that 
 reads routed wires back, or to rip up, at the start of a later round, every routed net whose wire
 ends on a pin without an access point in that session.
 
+Run 18: one long first round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 18 rebuilt both revisions from the sources in an empty build folder (commit
+``9bbde5a``). Revision A came out as in runs 13 and 15 at every stage (setup +10.5 ps, hold
++1.6 ps on the final database), and revision B's ECO as in runs 14 to 16 (857 added, 698 moved, 66
+resized, 2.51%; +30.4 ps and +11.3 ps at global route), with the frozen table equal to the
+committed one.
+
+The scratch route now gives its first round up to 40 passes, and the router ends a round at the
+first pass without markers. A later round no longer reads routed wires back as routed. It marks
+every net with a wire ``FIXED``, those routed by earlier rounds too, and routes only the nets that
+the round before it ripped up or released, so that no wire ends on a pin whose access point the
+new session lacks. A round that ends with markers rips up the routed nets in them and every routed
+net with a shape within a micron of one, to give the next round room to move, and releases the
+held nets in them as before. The splice copies a wire that a later round held fixed as routed
+wiring.
+
+The first round repeated run 17's passes to the marker (36,446 after pass 0, 333 after pass 8)
+and went on:
+
+=====  =======  ========  =====  =======  ========  =====  =======  ========
+Pass   Markers  Time      Pass   Markers  Time      Pass   Markers  Time
+=====  =======  ========  =====  =======  ========  =====  =======  ========
+8      333      3.4 min   17     362      1.5 min   26     224      20.2 min
+9      205      2.6 min   18     118      6.0 min   27     126      7.3 min
+10     124      2.3 min   19     61       2.6 min   28     86       10.1 min
+11     110      2.5 min   20     48       4.3 min   29     44       3.4 min
+12     80       2.8 min   21     24       1.1 min   30     44       5.3 min
+13     71       2.8 min   22     16       0.5 min   31     37       1.9 min
+14     71       4.8 min   23     15       1.3 min   32     35       1.8 min
+15     71       4.5 min   24     11       0.4 min   33     2,609    1.7 min
+16     10       4.5 min   25     1,261    1.6 min   34     581      42.9 min
+=====  =======  ========  =====  =======  ========  =====  =======  ========
+
+Passes 0 and 1 took 34.2 minutes together. The markers fall steadily between passes 17, 25 and
+33, and jump at each of those. These are the router's passes that rip up every net of a tile
+(``RipUpMode::ALL`` in its schedule), which it runs in its incremental mode when the design has
+fixed nets, and which here rip up every routed net of every tile, with tiles of 7, 5 and 3
+gcells. Pass 16 had 10 markers and pass 24 had 11, and each time the next such pass put back over
+a thousand. After pass 24 the 11 markers were two end-of-line keep-outs at an SRAM's read data
+pins, six metal spacings to ``VSS`` on M3 beside the supply straps at x = 7.9 and 13.3 um, two
+shorts and one cut spacing, all in group 0's port band, none with a held net.
+
 Still open
 ----------
 

@@ -98,6 +98,11 @@ B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7
       the router, first round (8 passes)
 17    second round, 159 ripped nets           stopped in                                                 DRT-1231
                                               pass 0
+18    both revisions from the sources in an   routed, GDS      +10.5       0           +1.6              0      62,930 cells
+      empty build folder, revision A
+18    revision B ECO                          global route     +30.4       0           +11.3   0                63,787 cells
+18    scratch route, first round of up to     round 1,                                                   581
+      40 passes                               pass 34
 ====  ======================================  ===============  ==========  ==========  ======  ========  =====  ===============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and
@@ -141,6 +146,12 @@ the held nets' cell pins detached for the router, on a held port after pass 0, a
 each held port on a net of its own for the router as well. Its first round ended with 333 markers,
 none of them against a held net, and its second round stopped on a pin whose access point differs
 from the first round's session (Revision B ECO).
+
+Run 18 rebuilt both revisions from the sources in an empty build folder, with revision A and
+revision B's ECO exactly as before. Its scratch route gives the first round up to 40 passes and
+holds every wired net fixed in any later round. The first round fell to 10 markers by pass 16 and 11
+by pass 24, but the router's passes that rip up every routed net of a tile (17, 25 and 33) put back
+hundreds to thousands each time (Revision B ECO).
 
 Run 14 is revision B on run 13's final database, with every east port at the revised budgets. Its
 first ECO rerouted the changed nets and the pin strip beside group 0's new pins, and its scratch

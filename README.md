@@ -10,7 +10,7 @@ The plan is in [Honiton-NoC plan](doc/plan.rst), the ports and registers in [Hon
 
 ## Targets and results
 
-The RTL is frozen as of commit `d83d036`. The revision A column comes from run 13 ([Runs](runs/runs.rst)), which `make signoff` built from a clean checkout of commit `33d73c9` in an empty build folder: the flow from synthesis to GDS, the hand-off views, the whole `signoff run --record` ([Sign-off runs](runs/signoff.rst), figures in [runs/signoff.csv](runs/signoff.csv)) and the project's checks. The mutant and coverage figures come from run 15's sign-off run, on the bench of commit `3e053da`. Run 15, `make signoff` in a clean clone of commit `3e053da` beside the project's folder, rebuilt revision A with the same figures as run 13 at every stage, from placement to the final database (setup +10.5 ps, hold +1.6 ps, 62,930 cells, 426 SLVT), and repeated revision B's ECO exactly. The revision B column comes from that ECO, timed at global route, and from run 16 in the project's build folder: the route of commit `5a39c07`, then the splice, the timing ECO and the finish step of commit `f735dd5`, the project's checks on its final database, and a probe of sign-off with `--only` on it. Its figures are not recorded by a sign-off run yet.
+The RTL is frozen as of commit `d83d036`. The revision A column comes from run 13 ([Runs](runs/runs.rst)), which `make signoff` built from a clean checkout of commit `33d73c9` in an empty build folder: the flow from synthesis to GDS, the hand-off views, the whole `signoff run --record` ([Sign-off runs](runs/signoff.rst), figures in [runs/signoff.csv](runs/signoff.csv)) and the project's checks. The mutant and coverage figures come from run 15's sign-off run, on the bench of commit `3e053da`, and the CI-equivalent run (`make test`'s checks) at commit `9bbde5a` gave the same. Run 15, `make signoff` in a clean clone of commit `3e053da` beside the project's folder, rebuilt revision A with the same figures as run 13 at every stage, from placement to the final database (setup +10.5 ps, hold +1.6 ps, 62,930 cells, 426 SLVT), and repeated revision B's ECO exactly. The revision B column comes from that ECO, timed at global route, and from run 16 in the project's build folder: the route of commit `5a39c07`, then the splice, the timing ECO and the finish step of commit `f735dd5`, the project's checks on its final database, and a probe of sign-off with `--only` on it. Its figures are not recorded by a sign-off run yet.
 
 | Target | Specification | Revision A (run 13) | Revision B (runs 14 to 16) | Where |
 |---|---|---|---|---|
@@ -39,7 +39,7 @@ The RTL is frozen as of commit `d83d036`. The revision A column comes from run 1
 
 ## Status
 
-Revision A is **signed off**: the whole `signoff run` on run 13 ended `SIGNOFF PASS honiton_noc: 27 passed` with an empty pending list, and the project's checks pass on the same database ([Sign-off runs](runs/signoff.rst)). In run 15, a clean clone beside the project's folder rebuilt it with the same figures, and `signoff run --release` ended `SIGNOFF PASS honiton_noc: 29 passed`, with `lock` compared against the lock and all 18 recorded figures found again. `frozen`, `antenna`, `rebuilt`, `levels` and `faults` had nothing to judge. Revision B is **not signed off**: run 16's database passed a probe of sign-off's timing, LVS and equivalence, but sign-off's routing and DRC checks found corner-to-corner spacing misses on M2 to M4 against the held wires, its route with the held wires as fixed regular wiring (run 17) has not finished, and the whole `signoff run` has not been made ([Revision B ECO](runs/revision_b.rst)).
+Revision A is **signed off**: the whole `signoff run` on run 13 ended `SIGNOFF PASS honiton_noc: 27 passed` with an empty pending list, and the project's checks pass on the same database ([Sign-off runs](runs/signoff.rst)). In run 15, a clean clone beside the project's folder rebuilt it with the same figures, and `signoff run --release` ended `SIGNOFF PASS honiton_noc: 29 passed`, with `lock` compared against the lock and all 18 recorded figures found again. `frozen`, `antenna`, `rebuilt`, `levels` and `faults` had nothing to judge. Revision B is **not signed off**: run 16's database passed a probe of sign-off's timing, LVS and equivalence, but sign-off's routing and DRC checks found corner-to-corner spacing misses on M2 to M4 against the held wires, its route with the held wires as fixed regular wiring (runs 17 and 18) has not finished, and the whole `signoff run` has not been made ([Revision B ECO](runs/revision_b.rst)).
 
 Closed: the specification, the review table, the Murphi models of the token protocol, the full RTL at `FLOWS` = 16 (frozen), the testbench with twelve runs and its reference model, mutants and coverage (both in CI), the constraints for both modes and both revisions, and the flow from the sources to a routed database, GDS and hand-off views with its checks. Run 13 puts a buffer at every port, which this version of `signoff` checks, and was the first run of `make signoff` as one command from a clean checkout ([Placement runs](runs/placement.rst), [Clock tree runs](runs/clock_tree.rst), [Routing runs](runs/routing.rst)).
 
@@ -47,7 +47,7 @@ Revision B, the change order, is a script on revision A's final database (`make 
 
 Open:
 
-* Revision B is not yet routed clean. Run 16 routed it with every unchanged net held as special wiring: the router ended with no marker, the splice left the other 51,181 nets' wires exactly as revision A's, a timing ECO of 33 SLVT swaps closed setup (+11.1 ps, -31.9 ps before), and a probe with `signoff run --only` passed `slack`, `electrical`, `lvs`, `equiv` and `frozen`. But `routing` found 1,066 corner-spacing misses on M2 to M4 and `drc` 267 corner-to-corner markers, each between a rerouted net and a held one. The cause is found: the router's own checker sees no corner spacing against special wiring (0 markers in a window where the final database has 4) and does see it against fixed regular wiring (4). The scratch route therefore now holds the other nets as `FIXED` regular wiring, which a probe route of the 228 nets involved ended with no marker and no corner-spacing miss on them, every fixed wire unchanged. The first whole route that way (run 17) stopped in pass 2 on a held net's pin (DRT-1231), whose access point in the scratch session is not where revision A's wire ends, and the next, with the held nets' cell pins off their nets for the router, stopped after pass 0 on a held port for the same reason, so each held port now goes on a net of its own for the router too. With that, run 17's first round ended after eight passes with 333 markers, none of them against a held net (59 with 18 held nets with special wiring), but its second round stopped in pass 0 on DRT-1231 on a net routed in the first round, whose access point the second round's session does not have, so revision B has no routed database of this kind yet. Next come a route that finishes (the first round with enough passes to end without markers, or a later round that first rips up every routed net ending on a pin without an access point in its session), the `--record` sign-off run (`make signoff-b`) and the release run ([Revision B ECO](runs/revision_b.rst)).
+* Revision B is not yet routed clean. Run 16 routed it with every unchanged net held as special wiring: the router ended with no marker, the splice left the other 51,181 nets' wires exactly as revision A's, a timing ECO of 33 SLVT swaps closed setup (+11.1 ps, -31.9 ps before), and a probe with `signoff run --only` passed `slack`, `electrical`, `lvs`, `equiv` and `frozen`. But `routing` found 1,066 corner-spacing misses on M2 to M4 and `drc` 267 corner-to-corner markers, each between a rerouted net and a held one. The cause is found: the router's own checker sees no corner spacing against special wiring (0 markers in a window where the final database has 4) and does see it against fixed regular wiring (4). The scratch route therefore now holds the other nets as `FIXED` regular wiring, which a probe route of the 228 nets involved ended with no marker and no corner-spacing miss on them, every fixed wire unchanged. The first whole route that way (run 17) stopped in pass 2 on a held net's pin (DRT-1231), whose access point in the scratch session is not where revision A's wire ends, and the next, with the held nets' cell pins off their nets for the router, stopped after pass 0 on a held port for the same reason, so each held port now goes on a net of its own for the router too. With that, run 17's first round ended after eight passes with 333 markers, none of them against a held net (59 with 18 held nets with special wiring), but its second round stopped in pass 0 on DRT-1231 on a net routed in the first round, whose access point the second round's session does not have, so revision B has no routed database of this kind yet. Run 18 rebuilt both revisions from the sources at commit `9bbde5a`, gives the first round up to 40 passes, and holds every wired net fixed in any later round, which then routes only the nets ripped up in and beside the markers. Its first round fell to 10 markers by pass 16 and 11 by pass 24, none with a held net, but the router's passes that rip up every routed net of a tile (17, 25 and 33) put back hundreds to thousands of markers each time. Next come the end of that route, the `--record` sign-off run (`make signoff-b`) and the release run ([Revision B ECO](runs/revision_b.rst)).
 * Release 1.0 has not been made. Run 15 was started as the release run (`make -j2 signoff` in a clean clone in an empty build folder), but `signoff` refuses `--record` together with `--release`, since a release compares its figures with the committed record, so revision A's sign-off run stopped at once. Make ended after 158 minutes, once revision B's ECO beside it had finished, with revision A built to GDS, its hand-off views written and its project checks passed. `make signoff SIGNOFF_FLAGS=--release` then went on in the same folder at commit `b7bd419`, which changes only the Makefile's comment and this README, and redid no stage. Revision A's `--release` sign-off passed there after 3 hours 20 minutes on 3 cores. Its revision B route was stopped as above, so revision B has neither its `--record` run nor its release run, and the wall time of one whole `make signoff` is still not known.
 * Equivalence: on revision A, `rtl` proves 33,632 of 33,650 compare points. The other 18, bit 6 of each partition size in the fabric's copy of the configuration, rest on 64 random runs of 20,000 cycles. No accepted partition write reaches 64, so these flops read 0 from the first move after a fabric reset, but they have no reset, so the proof cannot take 0 as their start value. The 252 next-state proofs that read them assume that value. `equiv` is a full proof.
 * The timing ECO of revision A only swaps threshold voltages. The 934,810 router markers of run 11's resizing ECO were traced to extraction, which rewrites every wire in the session's database, so an ECO that routes must write its database from a session that never extracted ([Routing runs](runs/routing.rst)).

@@ -101,8 +101,8 @@ B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7
 18    both revisions from the sources in an   routed, GDS      +10.5       0           +1.6              0      62,930 cells
       empty build folder, revision A
 18    revision B ECO                          global route     +30.4       0           +11.3   0                63,787 cells
-18    scratch route, first round of up to     round 1,                                                   581
-      40 passes                               pass 34
+18    scratch route, first round of up to     round 1,                                                   253
+      40 passes                               pass 36
 ====  ======================================  ===============  ==========  ==========  ======  ========  =====  ===============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and

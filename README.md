@@ -47,7 +47,7 @@ Revision B, the change order, is a script on revision A's final database (`make 
 
 Open:
 
-* Revision B is not yet routed clean. Run 16 routed it with every unchanged net held as special wiring: the router ended with no marker, the splice left the other 51,181 nets' wires exactly as revision A's, a timing ECO of 33 SLVT swaps closed setup (+11.1 ps, -31.9 ps before), and a probe with `signoff run --only` passed `slack`, `electrical`, `lvs`, `equiv` and `frozen`. But `routing` found 1,066 corner-spacing misses on M2 to M4 and `drc` 267 corner-to-corner markers, each between a rerouted net and a held one. The cause is found: the router's own checker sees no corner spacing against special wiring (0 markers in a window where the final database has 4) and does see it against fixed regular wiring (4). The scratch route therefore now holds the other nets as `FIXED` regular wiring, which a probe route of the 228 nets involved ended with no marker and no corner-spacing miss on them, every fixed wire unchanged. The first whole route that way (run 17) stopped in pass 2 on a held net's pin (DRT-1231), whose access point in the scratch session is not where revision A's wire ends, and the next, with the held nets' cell pins off their nets for the router, stopped after pass 0 on a held port for the same reason, so each held port now goes on a net of its own for the router too. With that, run 17's first round ended after eight passes with 333 markers, none of them against a held net (59 with 18 held nets with special wiring), but its second round stopped in pass 0 on DRT-1231 on a net routed in the first round, whose access point the second round's session does not have, so revision B has no routed database of this kind yet. Run 18 rebuilt both revisions from the sources at commit `9bbde5a`, gives the first round up to 40 passes, and holds every wired net fixed in any later round, which then routes only the nets ripped up in and beside the markers. Its first round fell to 10 markers by pass 16 and 11 by pass 24, none with a held net, but the router's passes that rip up every routed net of a tile (17, 25 and 33) put back hundreds to thousands of markers each time, and its passes after pass 33 take about 20 minutes each, all their markers in group 0's corner of the port band (253 after pass 36). The first round should therefore end at pass 16. Next come the end of that route, the `--record` sign-off run (`make signoff-b`) and the release run ([Revision B ECO](runs/revision_b.rst)).
+* Revision B is not yet routed clean. Run 16 routed it with every unchanged net held as special wiring: the router ended with no marker, the splice left the other 51,181 nets' wires exactly as revision A's, a timing ECO of 33 SLVT swaps closed setup (+11.1 ps, -31.9 ps before), and a probe with `signoff run --only` passed `slack`, `electrical`, `lvs`, `equiv` and `frozen`. But `routing` found 1,066 corner-spacing misses on M2 to M4 and `drc` 267 corner-to-corner markers, each between a rerouted net and a held one. The cause is found: the router's own checker sees no corner spacing against special wiring (0 markers in a window where the final database has 4) and does see it against fixed regular wiring (4). The scratch route therefore now holds the other nets as `FIXED` regular wiring, which a probe route of the 228 nets involved ended with no marker and no corner-spacing miss on them, every fixed wire unchanged. The first whole route that way (run 17) stopped in pass 2 on a held net's pin (DRT-1231), whose access point in the scratch session is not where revision A's wire ends, and the next, with the held nets' cell pins off their nets for the router, stopped after pass 0 on a held port for the same reason, so each held port now goes on a net of its own for the router too. With that, run 17's first round ended after eight passes with 333 markers, none of them against a held net (59 with 18 held nets with special wiring), but its second round stopped in pass 0 on DRT-1231 on a net routed in the first round, whose access point the second round's session does not have, so revision B has no routed database of this kind yet. Run 18 rebuilt both revisions from the sources at commit `9bbde5a`, gives the first round up to 40 passes, and holds every wired net fixed in any later round, which then routes only the nets ripped up in and beside the markers. Its first round fell to 10 markers by pass 16 and 11 by pass 24, none with a held net, but the router's passes that rip up every routed net of a tile (17, 25 and 33) put back hundreds to thousands of markers each time, and its passes after pass 33 take about 20 minutes each, all their markers in group 0's corner of the port band. It ended after pass 40 with 75 markers, none with a held net, after 330 minutes, and ripped up 1,145 routed nets in and beside them for its second round, which has no result yet. The first round should therefore end at pass 16. Next come the end of that route, the `--record` sign-off run (`make signoff-b`) and the release run ([Revision B ECO](runs/revision_b.rst)).
 * Release 1.0 has not been made. Run 15 was started as the release run (`make -j2 signoff` in a clean clone in an empty build folder), but `signoff` refuses `--record` together with `--release`, since a release compares its figures with the committed record, so revision A's sign-off run stopped at once. Make ended after 158 minutes, once revision B's ECO beside it had finished, with revision A built to GDS, its hand-off views written and its project checks passed. `make signoff SIGNOFF_FLAGS=--release` then went on in the same folder at commit `b7bd419`, which changes only the Makefile's comment and this README, and redid no stage. Revision A's `--release` sign-off passed there after 3 hours 20 minutes on 3 cores. Its revision B route was stopped as above, so revision B has neither its `--record` run nor its release run, and the wall time of one whole `make signoff` is still not known.
 * Equivalence: on revision A, `rtl` proves 33,632 of 33,650 compare points. The other 18, bit 6 of each partition size in the fabric's copy of the configuration, rest on 64 random runs of 20,000 cycles. No accepted partition write reaches 64, so these flops read 0 from the first move after a fabric reset, but they have no reset, so the proof cannot take 0 as their start value. The 252 next-state proofs that read them assume that value. `equiv` is a full proof.
 * The timing ECO of revision A only swaps threshold voltages. The 934,810 router markers of run 11's resizing ECO were traced to extraction, which rewrites every wire in the session's database, so an ECO that routes must write its database from a session that never extracted ([Routing runs](runs/routing.rst)).

@@ -238,14 +238,13 @@ def nets_in_markers(report, nets):
 
 # A held wire can stand where a routed net must reach a pin, beside a pin of the same cell. Such a
 # net is released after a round: its fixed wire goes, it gets guides over the gcells of its old
-# wire, and the next round routes it with the others. The first round runs up to 40 passes, and the
-# router ends it at the first pass without markers. Every later round starts again from pass 0 with
-# its own access points, which costs about an hour, so the first round gets the passes that its
-# markers need (333 after pass 8 in run 17, none with a held net, falling by 8 to 70 a pass).
-# A later round stops after pass 24: the second round on this ECO with special wiring was down to its
-# last marker in pass 19 and held it in place to pass 31, when it was stopped, at about 80 s a pass.
-first_passes = int(os.environ.get("DROUTE_END_ITER", "40"))
-later_passes = 24
+# wire, and the next round routes it with the others. Every round stops after pass 16, or at the
+# first pass without markers. With fixed nets in the design the router runs its rip-up-all passes
+# (17, 25, 33) incrementally over every routed net in the worker, and in run 18 each of them put
+# markers back (10 after pass 16, 362 after 17, 1,261 after 25, 2,609 after 33), so the passes after
+# 16 cost more than four hours and ended with more markers than pass 16 had.
+first_passes = int(os.environ.get("DROUTE_END_ITER", "16"))
+later_passes = 16
 drc = os.path.join(reports, f"revision_b_held_drc{'' if round_number == 1 else round_number}.rpt")
 if os.path.exists(drc):
     os.remove(drc)

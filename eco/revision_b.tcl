@@ -346,6 +346,11 @@ note "guides: [dict size $off_guide] nets with a pin off their guides, rerouted 
 set db [ord::get_db]
 set buffer_master [$db findMaster $place(port_buffer)]
 set repeater_master [$db findMaster BUFx4f_ASAP7_75t_L]
+
+# An input's repeater goes 20 um east of its port cell, past the port band. Placed beside the port
+# cells, the repeaters and the hold cells took the band to 80-92% of its area, and every marker that
+# the router left in runs 18 and 19 stood there (x 2.5-17.5 um, y 133-152 um).
+set repeater_offset [expr {round(20.0 * $dbu)}]
 set row [expr {round($floorplan(row_height) * $dbu)}]
 proc port_cell {net} {
   set iterms [$net getITerms]
@@ -421,7 +426,7 @@ foreach name $group {
         lappend loads $iterm
       }
     }
-    add_buffer $repeater_master revision_b_repeater_$index $far $loads [expr {$x + $dbu}] $y
+    add_buffer $repeater_master revision_b_repeater_$index $far $loads [expr {$x + $repeater_offset}] $y
   } else {
     set far [[$cell findITerm A] getNet]
     set driver NULL

@@ -6,22 +6,42 @@ reason = "group 0's port cells move to their pins in the north third, and repair
 except = [
   "_57574_",
   "_57729_",
-  "_57730_",
   "_57738_",
   "_57949_",
   "_64814_",
   "_78957_",
   "_78958_",
   "_79142_",
+  "_80215_",
+  "_80216_",
+  "_80217_",
+  "_80226_",
+  "_80227_",
+  "_80277_",
+  "_80278_",
+  "_80293_",
+  "_80294_",
   "_80345_",
+  "_80346_",
+  "_80372_",
+  "_80373_",
   "_80392_",
+  "_80394_",
+  "_80395_",
   "_80416_",
+  "_80423_",
+  "_80425_",
+  "_80427_",
+  "_80428_",
+  "_80431_",
+  "_80436_",
+  "_80440_",
+  "_80446_",
   "_91183_",
   "_91323_",
   "_91547_",
   "input2501",
   "output2678",
-  "output2679",
   "output2680",
   "output2683",
   "output2684",
@@ -177,13 +197,11 @@ except = [
   "fanout3723",
   "fanout3724",
   "rebuffer5585",
+  "fanout4308",
   "fanout4310",
   "fanout4314",
   "fanout4315",
   "fanout4612",
-  "fanout4613",
-  "load_slew4615",
-  "wire4616",
   "fanout4921",
   "hold5761",
   "hold5765",
@@ -692,7 +710,6 @@ except = [
   "hold9774",
   "hold9782",
   "hold9892",
-  "wire11001",
   "hold11326",
   "hold11336",
   "hold11412",

@@ -101,8 +101,13 @@ B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7
 18    both revisions from the sources in an   routed, GDS      +10.5       0           +1.6              0      62,930 cells
       empty build folder, revision A
 18    revision B ECO                          global route     +30.4       0           +11.3   0                63,787 cells
-18    scratch route, first round of up to     round 1,                                                   253
-      40 passes                               pass 36
+18    scratch route, first round of up to     round 1,                                                   75
+      40 passes                               pass 40
+19    every round stopped after pass 16       round 1,                                                   10
+                                              pass 16
+19    second round, 449 ripped nets, every    round 2,                                                   424
+      other wired net fixed                   stopped after
+                                              pass 7
 ====  ======================================  ===============  ==========  ==========  ======  ========  =====  ===============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and
@@ -152,6 +157,11 @@ revision B's ECO exactly as before. Its scratch route gives the first round up t
 holds every wired net fixed in any later round. The first round fell to 10 markers by pass 16 and 11
 by pass 24, but the router's passes that rip up every routed net of a tile (17, 25 and 33) put back
 hundreds to thousands each time (Revision B ECO).
+
+Run 19 went on in run 18's build folder with every round stopped after pass 16. Its first round
+repeated run 18's passes and ended with 10 markers. Its second round, 449 nets rerouted among fixed
+neighbours in group 0's corner of the port band, fell only to 424 markers by pass 7 and was stopped
+(Revision B ECO).
 
 Run 14 is revision B on run 13's final database, with every east port at the revised budgets. Its
 first ECO rerouted the changed nets and the pin strip beside group 0's new pins, and its scratch

@@ -9,6 +9,9 @@ import time
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import revision_b_overlaps
+
 flow_dir = os.environ.get("FLOW_DIR", "build/flow")
 reports = os.path.join(flow_dir, "reports")
 platform = "/opt/orfs/flow/platforms/asap7"
@@ -282,6 +285,17 @@ with open(drc) as report:
 release = nets_in_markers(drc, held_nets)
 print(f"revision_b_held: round {round_number}, {markers} markers, {len(release)} held nets in them")
 
+# The router can route through a held wire without a marker (run 20: 24 routed nets on six held
+# nets). Each such pair counts as a marker, and the held net is released, so that the next round
+# routes both where the router sees them.
+overlaps = revision_b_overlaps.find_overlaps(block, to_route)
+for routed_name, other, layer, kind, what, box in overlaps[:40]:
+    print(f"revision_b_held: {routed_name} and {other} ({kind}) on {layer}, {what}")
+overlap_held = {other for _, other, _, _, _, _ in overlaps if other in held_nets}
+release = sorted(set(release) | overlap_held)
+print(f"revision_b_held: round {round_number}, {len(overlaps)} routed nets too close to a held wire or "
+      f"another net's pin, {len(overlap_held)} held nets among them")
+
 # Markers left between nets routed in this round, or such a net and the supply, a pin or a held net.
 # The routed nets in them and every routed net within a micron of one lose their wires, and the held
 # nets in them are released, so that the next round routes them all with room to move. In the probe
@@ -298,13 +312,14 @@ with open(drc) as report:
             marker_boxes.append([float(value) for value in match.groups()])
 if len(marker_boxes) != markers:
     sys.exit(f"revision_b_held: {markers} markers, {len(marker_boxes)} boxes read")
+micron = block.getDbUnitsPerMicron()
+marker_boxes += [[value / micron for value in box] for _, _, _, _, _, box in overlaps]
 ripped = []
-if markers and round_number < last_round:
-    micron = block.getDbUnitsPerMicron()
+if marker_boxes and round_number < last_round:
     margin = 1.0
     boxes = [(round((x0 - margin) * micron), round((y0 - margin) * micron),
               round((x1 + margin) * micron), round((y1 + margin) * micron)) for x0, y0, x1, y1 in marker_boxes]
-    ripped = set(nets_in_markers(drc, set(to_route)))
+    ripped = set(nets_in_markers(drc, set(to_route))) | {routed_name for routed_name, *_ in overlaps}
     for name in to_route:
         wire = block.findNet(name).getWire()
         if wire is None or name in ripped:

@@ -128,7 +128,7 @@ $(FLOW_DIR)/revision_b.odb: $(FLOW_DIR)/revision_b.inputs | $(FLOW_LIBS)
 	  { echo "revision_b: the moved cells differ from signoff/honiton_noc_rev_b.frozen.toml"; rm $@; exit 1; }
 
 $(FLOW_DIR)/revision_b_held.inputs: $(FLOW_DIR)/revision_b.odb eco/revision_b_route.tcl eco/revision_b_held.py \
-    $(REVISION_B_OPEN) FORCE
+    eco/revision_b_overlaps.py $(REVISION_B_OPEN) FORCE
 	$(call back_inputs,route)
 
 # Each round of the router in a process of its own. A round that ends with markers releases the held

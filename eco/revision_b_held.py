@@ -285,7 +285,7 @@ with open(drc) as report:
 release = nets_in_markers(drc, held_nets)
 print(f"revision_b_held: round {round_number}, {markers} markers, {len(release)} held nets in them")
 
-# The router can route through a held wire without a marker (run 20: 24 routed nets on six held
+# The router can route through a held wire without a marker (run 20: 18 routed nets on five held
 # nets). Each such pair counts as a marker, and the held net is released, so that the next round
 # routes both where the router sees them.
 overlaps = revision_b_overlaps.find_overlaps(block, to_route)
@@ -293,7 +293,8 @@ for routed_name, other, layer, kind, what, box in overlaps[:40]:
     print(f"revision_b_held: {routed_name} and {other} ({kind}) on {layer}, {what}")
 overlap_held = {other for _, other, _, _, _, _ in overlaps if other in held_nets}
 release = sorted(set(release) | overlap_held)
-print(f"revision_b_held: round {round_number}, {len(overlaps)} routed nets too close to a held wire or "
+print(f"revision_b_held: round {round_number}, {len(overlaps)} pairs by layer, "
+      f"{len({routed_name for routed_name, *_ in overlaps})} routed nets too close to a held wire or "
       f"another net's pin, {len(overlap_held)} held nets among them")
 
 # Markers left between nets routed in this round, or such a net and the supply, a pin or a held net.

@@ -1,8 +1,8 @@
 # Routed wires against held wires and other nets' cell pins, closer than a layer's minimum spacing
 #
 # The router reported no marker where run 20's sign-off found shorts and spacing misses between
-# routed nets and six held nets, each at a held wire's via over a cell pin. The scratch route
-# therefore checks each round's routed wires against the held wires and the cell pins itself.
+# routed nets and six held nets. The scratch route therefore checks each round's routed wires
+# against the held wires and the cell pins itself.
 # As a script: openroad -python -exit eco/revision_b_overlaps.py DATABASE NET_LIST, which lists
 # what it finds and exits 1 if it finds anything.
 import math
@@ -127,5 +127,6 @@ if __name__ == "__main__":
     for routed_name, other, layer, kind, what, box in overlaps:
         print(f"revision_b_overlaps: {routed_name} and {other} ({kind}) on {layer}, {what}, "
               f"at {box[0] / micron:.3f} {box[1] / micron:.3f} um")
-    print(f"revision_b_overlaps: {len(overlaps)} routed nets too close to a held wire or another net's pin")
+    nets = len({routed_name for routed_name, *_ in overlaps})
+    print(f"revision_b_overlaps: {len(overlaps)} pairs by layer, {nets} routed nets too close to a held wire or another net's pin")
     sys.exit(1 if overlaps else 0)

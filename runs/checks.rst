@@ -140,3 +140,25 @@ A truncated database still stops OpenROAD itself (exit status 134) before the sc
 line, so make fails there too. ``scripts/pin_list.py`` counts the pins of each revision by edge and
 third and fails on an unreadable input in the same way. On run 13's final database and run 14's
 ECO database it lists 2,352 pins in each, with exactly group 0's 656 moved.
+
+Revision B's routed wires against held wires
+--------------------------------------------
+
+``eco/revision_b_overlaps.py`` looks for routed wires closer than the layer's minimum spacing to a
+held net's wire or to another net's cell pin, on the same metal or cut layer. The scratch route
+runs it after every round, and it also runs alone on a database and a list of routed nets. Run 20's
+spliced database (``revision_b_route.odb``), whose router had reported no marker, made it fail,
+and revision A's final database with the same list of nets made it pass:
+
+=============================================  =====================================================================
+Input                                          Output
+=============================================  =====================================================================
+run 20's ``revision_b_route.odb``, revision    ``_23948_ and _37541_ (held wire) on V2, short`` and 23 more pairs on
+B's 14,946 changed nets                        held nets ``_37541_``, ``_08151_``, ``_28203_``, ``_47923_`` and
+                                               ``net4986``, ``24 pairs by layer, 18 routed nets``, exit status 1
+revision A's ``6_final.odb``, the same list    ``0 pairs by layer, 0 routed nets too close``, exit status 0
+=============================================  =====================================================================
+
+It finds the same held nets as sign-off's routing and LVS checks on run 20's final database, but
+not the corner spacing between ``_29131_`` and ``net1451`` on M2, since it knows only the minimum
+spacing of each layer.

@@ -108,6 +108,11 @@ B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7
 19    second round, 449 ripped nets, every    round 2,                                                   424
       other wired net fixed                   stopped after
                                               pass 7
+20    input repeaters 20 um east of their     global route     +30.4       0           +11.3   0                63,647 cells
+      port cells (ECO)
+20    scratch route, two rounds, splice,      routed, GDS      +8.8        0           +0.19             0      64,427 cells
+      timing ECO, finish; sign-off
+21    overlap check after every round         started
 ====  ======================================  ===============  ==========  ==========  ======  ========  =====  ===============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and
@@ -162,6 +167,13 @@ Run 19 went on in run 18's build folder with every round stopped after pass 16. 
 repeated run 18's passes and ended with 10 markers. Its second round, 449 nets rerouted among fixed
 neighbours in group 0's corner of the port band, fell only to 424 markers by pass 7 and was stopped
 (Revision B ECO).
+
+Run 20 places each input's repeater 20 um east of its port cell, out of the port band. Its first
+round ended with 2 markers at an SRAM's pins and its second with none, and the timing ECO closed
+setup. Its slack and hold come from sign-off, whose ``routing`` and ``lvs`` checks failed on wires
+routed through six held nets without a marker from the router. Its DRC column is the router's.
+Run 21 adds the project's overlap check to every round and had no result at the end of the
+session (Revision B ECO).
 
 Run 14 is revision B on run 13's final database, with every east port at the revised budgets. Its
 first ECO rerouted the changed nets and the pin strip beside group 0's new pins, and its scratch

@@ -84,16 +84,17 @@ block's own M5 straps.
 The specification allows 3% of static IR drop for each rail, shared between the levels because
 their drops add. Sign-off feeds the block over its M7 pins and measures the block's own grid.
 
-=============================  ==================
-Static drop, worst rail        Revision A (run 13)
-=============================  ==================
-Block grid, M1 to M7           1.92% (13.4 mV)
-Left for M8, M9 and bumps      1.08% (7.6 mV)
-=============================  ==================
+=============================  ===================  ===================
+Static drop, worst rail        Revision A (run 13)  Revision B (run 20)
+=============================  ===================  ===================
+Block grid, M1 to M7           1.92% (13.4 mV)      1.92% (13.4 mV)
+Left for M8, M9 and bumps      1.08% (7.6 mV)       1.08% (7.6 mV)
+=============================  ===================  ===================
 
-The figure is an estimate, since the SRAMs' currents come from their typical view. Revision B keeps
-the grid and adds 855 cells to its load. Its own figure comes from its sign-off run, which has not
-been made yet.
+The figures are estimates, since the SRAMs' currents come from their typical view. Revision B keeps
+the grid and adds 717 cells to its load. Its figure comes from the sign-off run on run 20's
+database, which failed its routing and LVS checks, so it will be measured again on the database
+that passes.
 
 Port buffers and resets
 -----------------------
@@ -121,15 +122,16 @@ tree, so only the extracted wires around it differ. The timing models carry the 
 level balances its own registers against them. Mean insertion delay to the registers, from the clock
 report on each final database:
 
-=============  ============  ============
-Clock          SS            FF
-=============  ============  ============
-``clk``        291.1 ps      174.1 ps
-``cfg_clk``    230.5 ps      132.1 ps
-=============  ============  ============
+=============  ============  ============  ============  ============
+Clock          A, SS         A, FF         B, SS         B, FF
+=============  ============  ============  ============  ============
+``clk``        291.1 ps      174.1 ps      294.7 ps      176.4 ps
+``cfg_clk``    230.5 ps      132.1 ps      231.3 ps      132.5 ps
+=============  ============  ============  ============  ============
 
-These are revision A's (run 13). Revision B's follow from the clock report on its final database,
-which has not been made yet. Its tree is revision A's, cell for cell.
+Revision A's figures come from run 13 and revision B's from run 20, whose database failed sign-off's
+routing and LVS checks. Revision B's tree is revision A's, cell for cell, and its rerouted clock nets
+add about 3.6 ps at SS.
 
 Pin maps
 --------

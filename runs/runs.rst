@@ -5,102 +5,102 @@ Each row is one run of the flow on the RTL of its day, at the slow corner with i
 WNS and TNS are for the functional mode unless marked "flow" (``scan_en`` free). Hold, overflow
 and DRC come with the later stages. The records beside this file say what each run decided.
 
-====  ======================================  ===============  ==========  ==========  ======  ========  =====  ===============
-Run   Change                                  Stage reached    WNS (ps)    TNS (ps)    Hold    Overflow  DRC    Cell area
-====  ======================================  ===============  ==========  ==========  ======  ========  =====  ===============
+====  ======================================  ===============  ==========  ==========  ======  ========  ========  ===============
+Run   Change                                  Stage reached    WNS (ps)    TNS (ps)    Hold    Overflow  DRC       Cell area
+====  ======================================  ===============  ==========  ==========  ======  ========  ========  ===============
 1     first synthesis, buffer library first   synthesis        ABC crash
-2     library order as the platform's         floorplan                                                         8,105 um2
+2     library order as the platform's         floorplan                                                            8,105 um2
 3     timing-driven and routability-driven    global place     flow -4 ns
       placement, no fanout limit
-4     fanout limit 20, timing-driven          placed           flow +36.1  flow 0                               7,624 um2
-5     wirelength-driven global placement      placed           flow -15.5  flow -226                            7,624 um2
-6     tie cells at their loads, second        placed           -11.1       -32.0                                7,853 um2
+4     fanout limit 20, timing-driven          placed           flow +36.1  flow 0                                  7,624 um2
+5     wirelength-driven global placement      placed           flow -15.5  flow -226                               7,624 um2
+6     tie cells at their loads, second        placed           -11.1       -32.0                                   7,853 um2
       slew repair                                              flow -11.1  flow -541
-7     newer satellite RTL                     placed           -2.9        -8.7                                 7,906 um2
-8     test_mode freed for the whole flow      placed           -3,176      -3,186                               7,907 um2
-9     test_mode at 0, one slew repair at 1    placed           -2.9        -8.7                                 7,906 um2
+7     newer satellite RTL                     placed           -2.9        -8.7                                    7,906 um2
+8     test_mode freed for the whole flow      placed           -3,176      -3,186                                  7,907 um2
+9     test_mode at 0, one slew repair at 1    placed           -2.9        -8.7                                    7,906 um2
                                                                flow -2.9   flow -9.9
-10    satellite re-claim rule, one retire     placed           -5.4        -72.7                                7,918 um2
+10    satellite re-claim rule, one retire     placed           -5.4        -72.7                                   7,918 um2
       copy per satellite                                       flow -8.6   flow -235
 B1    clock tree with scan_en free            clock tree       stopped
 B2    delay buffers ahead of clock gates;     clock tree       stopped
       hold repair hit its buffer limit
-B3    delay cells freed for hold              clock tree       +1.4        0           +1.4                     58,976 cells
-B4    global route, repair at SS and FF       global route     -2.5        -9.7        +5.0    0                60,034 cells
-B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7       -6.6              0      59,254 cells
+B3    delay cells freed for hold              clock tree       +1.4        0           +1.4                        58,976 cells
+B4    global route, repair at SS and FF       global route     -2.5        -9.7        +5.0    0                   60,034 cells
+B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7       -6.6              0         59,254 cells
       and stream
-11    frozen RTL, chains end on ungated       placed           -5.4        -72.7                                7,918 um2
+11    frozen RTL, chains end on ungated       placed           -5.4        -72.7                                   7,918 um2
       flops, back end chained to placement                     flow -8.6   flow -235
-11    clock tree, SLVT allowed, hold margin   clock tree       +12.0       0           +6.8                     60,495 cells
+11    clock tree, SLVT allowed, hold margin   clock tree       +12.0       0           +6.8                        60,495 cells
       12 ps
-11    global route, setup margin 30 ps        global route     +29.9       0           +9.7    0                61,377 cells
-11    detailed route                          routed                                                     0      61,377 cells
-11    ECO: 8 hold cells, incremental route    stopped                                                           934,810 markers
-11    fill, extraction, stream                routed, GDS      +16.9       0           -3.7              0      61,377 cells
-11    whole sign-off run                      signed off:      met         0           -3.7              0      DRC, LVS pass
+11    global route, setup margin 30 ps        global route     +29.9       0           +9.7    0                   61,377 cells
+11    detailed route                          routed                                                     0         61,377 cells
+11    ECO: 8 hold cells, incremental route    stopped                                                              934,810 markers
+11    fill, extraction, stream                routed, GDS      +16.9       0           -3.7              0         61,377 cells
+11    whole sign-off run                      signed off:      met         0           -3.7              0         DRC, LVS pass
                                               open (2 items)
-12    SRAM clock buffers; slew margin 25%     clock tree       +10.3       0           +7.6                     60,078 cells
-12    global route                            global route     +30.3       0           +10.8   0                61,613 cells
-12    detailed route, extracted               routed           -7.9        -14.9       +2.1              0      61,613 cells
-12    ECO: 20 cells swapped to SLVT           routed           +9.2        0           +2.1              0      61,613 cells
-12    fill, extraction, stream                routed, GDS      +9.2        0           +2.1              0      61,613 cells
-12    whole sign-off run; routing, DRC, LVS   all but port     +9.2        0           +2.1              0      DRC, LVS pass
+12    SRAM clock buffers; slew margin 25%     clock tree       +10.3       0           +7.6                        60,078 cells
+12    global route                            global route     +30.3       0           +10.8   0                   61,613 cells
+12    detailed route, extracted               routed           -7.9        -14.9       +2.1              0         61,613 cells
+12    ECO: 20 cells swapped to SLVT           routed           +9.2        0           +2.1              0         61,613 cells
+12    fill, extraction, stream                routed, GDS      +9.2        0           +2.1              0         61,613 cells
+12    whole sign-off run; routing, DRC, LVS   all but port     +9.2        0           +2.1              0         DRC, LVS pass
       again on the mended database            buffers
-13    a buffer at every port                  placed           -5.4        -73.1                                8,089 um2
+13    a buffer at every port                  placed           -5.4        -73.1                                   8,089 um2
                                                                flow -16.5  flow -648
-13    clock tree                              clock tree       +7.3        0           +9.7                     62,168 cells
-13    global route                            global route     +27.4       0           +11.3   0                62,930 cells
-13    detailed route, extracted               routed           -4.5        -4.5        +1.6              0      62,930 cells
-13    ECO: 19 cells swapped to SLVT           routed           +10.5       0           +1.6              0      62,930 cells
-13    fill, extraction, stream                routed, GDS      +10.5       0           +1.6              0      62,930 cells
-13    whole sign-off run from a clean         SIGNOFF PASS     +10.5       0           +1.6              0      DRC, LVS pass
+13    clock tree                              clock tree       +7.3        0           +9.7                        62,168 cells
+13    global route                            global route     +27.4       0           +11.3   0                   62,930 cells
+13    detailed route, extracted               routed           -4.5        -4.5        +1.6              0         62,930 cells
+13    ECO: 19 cells swapped to SLVT           routed           +10.5       0           +1.6              0         62,930 cells
+13    fill, extraction, stream                routed, GDS      +10.5       0           +1.6              0         62,930 cells
+13    whole sign-off run from a clean         SIGNOFF PASS     +10.5       0           +1.6              0         DRC, LVS pass
       checkout (``make signoff``)
-12    revision B ECO to global route          global route     +31.1       0           +10.8   0                62,531 cells
-13    revision B ECO to global route          global route     +27.4       0           +11.3   0                63,786 cells
-13    revision B detailed route               stopped after                                              2,007  63,786 cells
+12    revision B ECO to global route          global route     +31.1       0           +10.8   0                   62,531 cells
+13    revision B ECO to global route          global route     +27.4       0           +11.3   0                   63,786 cells
+13    revision B detailed route               stopped after                                              2,007     63,786 cells
                                               two passes
-14    revision B on run 13: east ports at     global route     +28.7       0           +11.3   0                63,786 cells
+14    revision B on run 13: east ports at     global route     +28.7       0           +11.3   0                   63,786 cells
       their revised budgets, pin strip
-14    scratch route, the other nets held      stopped after                                              479    63,786 cells
+14    scratch route, the other nets held      stopped after                                              479       63,786 cells
                                               pass 10
-14    ECO rerouting the north port band       global route     +29.1       0           +11.3   0                63,785 cells
-14    scratch route of 7,123 nets             stopped in                                                 44     63,785 cells
+14    ECO rerouting the north port band       global route     +29.1       0           +11.3   0                   63,785 cells
+14    scratch route of 7,123 nets             stopped in                                                 44        63,785 cells
                                               pass 14
-14    ECO with a free site beside each        global route     +30.4       0           +11.3   0                63,787 cells
+14    ECO with a free site beside each        global route     +30.4       0           +11.3   0                   63,787 cells
       changed cell, covering nets rerouted
-14    scratch route of 7,906 nets             stopped after                                              69     63,787 cells
+14    scratch route of 7,906 nets             stopped after                                              69        63,787 cells
                                               pass 10
-14    ECO, covering nets beside every cell    global route     +30.4       0           +11.3   0                63,787 cells
+14    ECO, covering nets beside every cell    global route     +30.4       0           +11.3   0                   63,787 cells
       on a rerouted net
-15    clean clone, ``make signoff``: every    routed, GDS      +10.5       0           +1.6              0      62,930 cells
+15    clean clone, ``make signoff``: every    routed, GDS      +10.5       0           +1.6              0         62,930 cells
       stage of run 13 again
-15    whole sign-off run with ``--release``   SIGNOFF PASS     +10.5       0           +1.6              0      DRC, LVS pass
+15    whole sign-off run with ``--release``   SIGNOFF PASS     +10.5       0           +1.6              0         DRC, LVS pass
       in the clean clone
-15    revision B ECO as run 14's last         global route     +30.4       0           +11.3   0                63,787 cells
-15    scratch route of 15,320 nets            stopped in                                                 200    63,787 cells
+15    revision B ECO as run 14's last         global route     +30.4       0           +11.3   0                   63,787 cells
+15    scratch route of 15,320 nets            stopped in                                                 200       63,787 cells
                                               pass 11
-16    scratch route, first round (8 passes)   round 1                                                    436    63,787 cells
-16    second round in a process of its own,   stopped in                                                 1      63,787 cells
+16    scratch route, first round (8 passes)   round 1                                                    436       63,787 cells
+16    second round in a process of its own,   stopped in                                                 1         63,787 cells
       18 released nets                        pass 31
-16    the same, as committed: stop after      round 2                                                    1      63,787 cells
+16    the same, as committed: stop after      round 2                                                    1         63,787 cells
       pass 24, rip up the marker's net
-16    third round, the ripped net first       round 3                                                    0      63,787 cells
-16    splice and finish on extracted wires    routed, GDS      -31.9       -96.9       +1.1              0      63,787 cells
-16    timing ECO, 33 SLVT swaps on the        routed, GDS      +11.1       0           +1.1              0      63,787 cells
+16    third round, the ripped net first       round 3                                                    0         63,787 cells
+16    splice and finish on extracted wires    routed, GDS      -31.9       -96.9       +1.1              0         63,787 cells
+16    timing ECO, 33 SLVT swaps on the        routed, GDS      +11.1       0           +1.1              0         63,787 cells
       routed database
-16    sign-off probe (``--only``): slack,     DRC fails                                                         267 M2/M3
-      electrical, LVS, equiv pass                                                                               corner spacing
-17    scratch route, held nets as FIXED       stopped in                                                 DRT-1231
+16    sign-off probe (``--only``): slack,     DRC fails                                                            267 M2/M3
+      electrical, LVS, equiv pass                                                                                  corner spacing
+17    scratch route, held nets as FIXED       stopped in                                                 DRT-123   1
       wiring                                  pass 2
 17    held nets' cell pins detached for the   stopped after                                              36,418
       router                                  pass 0
 17    held ports on nets of their own for     round 1                                                    333
       the router, first round (8 passes)
-17    second round, 159 ripped nets           stopped in                                                 DRT-1231
+17    second round, 159 ripped nets           stopped in                                                 DRT-123   1
                                               pass 0
-18    both revisions from the sources in an   routed, GDS      +10.5       0           +1.6              0      62,930 cells
+18    both revisions from the sources in an   routed, GDS      +10.5       0           +1.6              0         62,930 cells
       empty build folder, revision A
-18    revision B ECO                          global route     +30.4       0           +11.3   0                63,787 cells
+18    revision B ECO                          global route     +30.4       0           +11.3   0                   63,787 cells
 18    scratch route, first round of up to     round 1,                                                   75
       40 passes                               pass 40
 19    every round stopped after pass 16       round 1,                                                   10
@@ -108,12 +108,12 @@ B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7
 19    second round, 449 ripped nets, every    round 2,                                                   424
       other wired net fixed                   stopped after
                                               pass 7
-20    input repeaters 20 um east of their     global route     +30.4       0           +11.3   0                63,647 cells
+20    input repeaters 20 um east of their     global route     +30.4       0           +11.3   0                   63,647 cells
       port cells (ECO)
-20    scratch route, two rounds, splice,      routed, GDS      +8.8        0           +0.19             0      64,427 cells
+20    scratch route, two rounds, splice,      routed, GDS      +8.8        0           +0.19             0         63,647 cells
       timing ECO, finish; sign-off
-21    overlap check after every round         started
-====  ======================================  ===============  ==========  ==========  ======  ========  =====  ===============
+21    overlap check after every round         round 1                                                    2
+====  ======================================  ===============  ==========  ==========  ======  ========  ========  ===============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and
 after it from run 6 on. Runs 4 to 9 used ``FLOWS`` = 16. Run 7 left 78 reset pins at 840 ps of
@@ -172,8 +172,9 @@ Run 20 places each input's repeater 20 um east of its port cell, out of the port
 round ended with 2 markers at an SRAM's pins and its second with none, and the timing ECO closed
 setup. Its slack and hold come from sign-off, whose ``routing`` and ``lvs`` checks failed on wires
 routed through six held nets without a marker from the router. Its DRC column is the router's.
-Run 21 adds the project's overlap check to every round and had no result at the end of the
-session (Revision B ECO).
+Run 21 adds the project's overlap check to every round. Its first round ended with run 20's 2 markers
+and found run 20's 24 pairs of routed and held wires, and its second round had no result at the
+end of the session (Revision B ECO).
 
 Run 14 is revision B on run 13's final database, with every east port at the revised budgets. Its
 first ECO rerouted the changed nets and the pin strip beside group 0's new pins, and its scratch

@@ -113,6 +113,7 @@ B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7
 20    scratch route, two rounds, splice,      routed, GDS      +8.8        0           +0.19             0         63,647 cells
       timing ECO, finish; sign-off
 21    overlap check after every round         round 1                                                    2
+21    second round, 557 nets, 5 released      round 2                                                    0
 ====  ======================================  ===============  ==========  ==========  ======  ========  ========  ===============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and
@@ -173,8 +174,9 @@ round ended with 2 markers at an SRAM's pins and its second with none, and the t
 setup. Its slack and hold come from sign-off, whose ``routing`` and ``lvs`` checks failed on wires
 routed through six held nets without a marker from the router. Its DRC column is the router's.
 Run 21 adds the project's overlap check to every round. Its first round ended with run 20's 2 markers
-and found run 20's 24 pairs of routed and held wires, and its second round had no result at the
-end of the session (Revision B ECO).
+and found run 20's 24 pairs of routed and held wires. Its second round ended without a marker, but
+the check found 10 pairs on two other held nets, and its third round had no result at the end of
+the session (Revision B ECO).
 
 Run 14 is revision B on run 13's final database, with every east port at the revised budgets. Its
 first ECO rerouted the changed nets and the pin strip beside group 0's new pins, and its scratch

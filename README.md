@@ -47,7 +47,7 @@ Revision B, the change order, is a script on revision A's final database (`make 
 
 Open:
 
-* Revision B is not yet routed clean. Runs 16 to 19 are the history of the scratch route ([Revision B ECO](runs/revision_b.rst)): special wiring hid corner spacing from the router, held wires read back in a new session stopped it on pins without access points (DRT-1231), and the router's rip-up-all passes (17, 25, 33) put back hundreds of markers when fixed nets are present, so every round now ends after pass 16. Runs 18 and 19 left every marker in group 0's corner of the port band, where the input repeaters had taken the cell area to 77-90%. Run 20 places them 20 um east, and its route closed in two rounds (2 markers, then none, 66 minutes), but sign-off found 17 shorts and 48 rule markers by `routing` and 5 groups of shorted nets by `lvs`, each between a routed net and one of six held nets (`_37541_` alone with nine), none reported by the router. Why the router does not see those held wires is not found. The project's overlap check (`eco/revision_b_overlaps.py`) finds five of the six on run 20's database, and the scratch route now runs it after every round and releases the held nets it names. Run 21, the route with that check and `make signoff-b`, was started at commit `5f54ef4` at the end of the session and has no result here. The corner spacing beside `_29131_` is not covered by the check. Hold at FF on run 20 is +0.19 ps by sign-off.
+* Revision B is not yet routed clean. Runs 16 to 19 are the history of the scratch route ([Revision B ECO](runs/revision_b.rst)): special wiring hid corner spacing from the router, held wires read back in a new session stopped it on pins without access points (DRT-1231), and the router's rip-up-all passes (17, 25, 33) put back hundreds of markers when fixed nets are present, so every round now ends after pass 16. Runs 18 and 19 left every marker in group 0's corner of the port band, where the input repeaters had taken the cell area to 77-90%. Run 20 places them 20 um east, and its route closed in two rounds (2 markers, then none, 66 minutes), but sign-off found 17 shorts and 48 rule markers by `routing` and 5 groups of shorted nets by `lvs`, each between a routed net and one of six held nets (`_37541_` alone with nine), none reported by the router. Why the router does not see those held wires is not found. The project's overlap check (`eco/revision_b_overlaps.py`) finds five of the six on run 20's database, and the scratch route now runs it after every round and releases the held nets it names. Run 21, the route with that check and `make signoff-b` at commit `5f54ef4`, found run 20's 24 pairs after its first round and, after a second round without a router marker, 10 more on two other held nets, so the router's blindness to some held wires recurs. Its third and last round had no result at the end of the session. The corner spacing beside `_29131_` is not covered by the check. Hold at FF on run 20 is +0.19 ps by sign-off.
 * Release 1.0 has not been made. Run 15 was started as the release run (`make -j2 signoff` in a clean clone in an empty build folder), but `signoff` refuses `--record` together with `--release`, since a release compares its figures with the committed record, so revision A's sign-off run stopped at once. Make ended after 158 minutes, once revision B's ECO beside it had finished, with revision A built to GDS, its hand-off views written and its project checks passed. `make signoff SIGNOFF_FLAGS=--release` then went on in the same folder at commit `b7bd419`, which changes only the Makefile's comment and this README, and redid no stage. Revision A's `--release` sign-off passed there after 3 hours 20 minutes on 3 cores. Its revision B route was stopped as above, so revision B has neither its `--record` run nor its release run, and the wall time of one whole `make signoff` is still not known.
 * Equivalence: on revision A, `rtl` proves 33,632 of 33,650 compare points. The other 18, bit 6 of each partition size in the fabric's copy of the configuration, rest on 64 random runs of 20,000 cycles. No accepted partition write reaches 64, so these flops read 0 from the first move after a fabric reset, but they have no reset, so the proof cannot take 0 as their start value. The 252 next-state proofs that read them assume that value. `equiv` is a full proof.
 * The timing ECO of revision A only swaps threshold voltages. The 934,810 router markers of run 11's resizing ECO were traced to extraction, which rewrites every wire in the session's database, so an ECO that routes must write its database from a session that never extracted ([Routing runs](runs/routing.rst)).

@@ -1,8 +1,10 @@
 # Revision B's changed nets routed in a scratch session, every other net held as fixed wiring
 import bisect
+import glob
 import json
 import os
 import re
+import subprocess
 import sys
 import time
 
@@ -24,7 +26,7 @@ started = time.time()
 # the export's DEF; a later round reads the DEF that the round before it wrote, with the released nets'
 # guides from its listing. The detailed router crashed on a database read back from .odb, hence the DEF.
 round_number = int(os.environ.get("REVISION_B_ROUND", "1"))
-last_round = 3
+last_round = 6
 if not 1 <= round_number <= last_round:
     sys.exit(f"revision_b_held: no round {round_number}")
 round_def = os.path.join(flow_dir, "revision_b_held.def" if round_number == 1 else f"revision_b_round{round_number - 1}.def")
@@ -249,20 +251,39 @@ def nets_in_markers(report, nets):
 first_passes = int(os.environ.get("DROUTE_END_ITER", "16"))
 later_passes = 16
 drc = os.path.join(reports, f"revision_b_held_drc{'' if round_number == 1 else round_number}.rpt")
-if os.path.exists(drc):
-    os.remove(drc)
+for stale in [drc] + glob.glob(f"{drc}-*.rpt"):
+    os.remove(stale)
 limit = f"-droute_end_iter {first_passes if round_number == 1 else later_passes} "
 
-# Held nets' terminals come off their nets for the router and go back after it. The router treats a
-# fixed net's wire end on a pin as a connection that needs one of the pin's access points inside the
-# worker, and this session's access points are not revision A's (the first fixed route stopped in
-# pass 2 on a held scan input, DRT-1231, and the next one after pass 0 on a held port, which the
-# fixed wire did not reach at an access point). A detached pin is an obstacle as any other net's
-# pin. A port goes on a net of its own meanwhile, since the router crashed on a port without a net.
+# Pins of held nets that touch a gcell line come off their nets for the router and go back after it.
+# The router treats a fixed wire's end on a pin as a connection that needs one of the pin's access
+# points inside the worker, and this session's access points are not revision A's (the first fixed
+# route stopped in pass 2 on a held scan input, DRT-1231, and the next one after pass 0 on a held
+# port). Every worker's route box is a run of whole gcells, so a pin inside one gcell has its wire
+# end and its access points on the same side of any box edge and stays on its net. Ports come off
+# too, onto a net of their own meanwhile, since the router crashed on a port without a net.
+# The router's connectivity check deletes, from its own copy, the wires of a net that it marks
+# modified and that do not lie between two of the net's connected pins. With every pin of a held
+# net detached, the whole held wire went from the router's view, while the database kept it, so
+# routed nets crossed it without a marker (run 20, _37541_ and four more). A net with pins left on
+# keeps the wires between them.
+def on_grid_line(low, high, lines):
+    index = bisect.bisect_left(lines, low)
+    return index < len(lines) and lines[index] <= high
+
+
+lines_x = sorted(set(grid_x) | {die.xMin(), die.xMax()})
+lines_y = sorted(set(grid_y) | {die.yMin(), die.yMax()})
 detached = []
+kept = 0
 for name in sorted(held_nets):
     net = block.findNet(name)
     for iterm in list(net.getITerms()):
+        boxes = [box for layer, box in iterm.getGeometries() if layer.getType() == "ROUTING"]
+        if boxes and not any(on_grid_line(box.xMin(), box.xMax(), lines_x) or on_grid_line(box.yMin(), box.yMax(), lines_y)
+                             for box in boxes):
+            kept += 1
+            continue
         detached.append((iterm, net))
         iterm.disconnect()
     for bterm in list(net.getBTerms()):
@@ -270,7 +291,7 @@ for name in sorted(held_nets):
         detached.append((bterm, net))
         bterm.disconnect()
         bterm.connect(stand_in)
-print(f"revision_b_held: {len(detached)} pins of held nets detached for the router")
+print(f"revision_b_held: {len(detached)} pins of held nets detached for the router, {kept} inside one gcell kept on their nets")
 design.evalTclString(f"detailed_route {limit}-output_drc {drc} -drc_report_iter_step 1 -verbose 1")
 for term, net in detached:
     if isinstance(term, odb.dbBTerm):
@@ -297,6 +318,68 @@ print(f"revision_b_held: round {round_number}, {len(overlaps)} pairs by layer, "
       f"{len({routed_name for routed_name, *_ in overlaps})} routed nets too close to a held wire or "
       f"another net's pin, {len(overlap_held)} held nets among them")
 
+# Held wires that the connectivity check deleted, found by its recheck markers in the passes'
+# reports, and the router's rules checked again around each of them in a session of its own that
+# reads them back. A marker there between a routed net and such a held net counts as a router marker.
+wiped = set()
+for report_name in glob.glob(f"{drc}-*.rpt"):
+    with open(report_name) as report:
+        kind = None
+        for line in report:
+            if line.startswith("violation type:"):
+                kind = line.split(":", 1)[1].strip()
+            elif line.strip().startswith("srcs:") and kind == "Recheck":
+                sources = line.split()[1:]
+                if len(sources) == 1 and sources[0].startswith("net:") and sources[0][4:] in held_nets:
+                    wiped.add(sources[0][4:])
+wiped_markers = []
+if wiped:
+    check_def = os.path.join(flow_dir, f"revision_b_check{round_number}.def")
+    design.evalTclString(f"write_def {check_def}")
+    check_script = os.path.join(flow_dir, f"revision_b_check{round_number}.tcl")
+    with open(check_script, "w") as script:
+        for name in (f"{platform}/lef/asap7_tech_1x_201209.lef", f"{platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+                     f"{platform}/lef/asap7sc7p5t_28_SL_1x_220121a.lef", f"{platform}/lef/fakeregfile_64x64.lef"):
+            script.write(f"read_lef {name}\n")
+        script.write(f"read_def {check_def}\nset_thread_count {threads}\n")
+        script.write("set_routing_layers -signal M2-M7 -clock M4-M7\n")
+        for index, name in enumerate(sorted(wiped)):
+            segments, vias = wire_boxes(block.findNet(name).getWire())
+            points = [(x0, y0, x1, y1) for _, x0, y0, x1, y1 in segments] + [(x, y, x, y) for _, x, y in vias]
+            margin = block.getDbUnitsPerMicron()
+            box = (min(p[0] for p in points) - margin, min(p[1] for p in points) - margin,
+                   max(p[2] for p in points) + margin, max(p[3] for p in points) + margin)
+            script.write(f"drt::check_drc -box {{{' '.join(str(value) for value in box)}}} "
+                         f"-output_file {drc}.check{index}\n")
+    for stale in glob.glob(f"{drc}.check*"):
+        os.remove(stale)
+    result = subprocess.run(["openroad", "-exit", check_script], capture_output=True, text=True)
+    with open(os.path.join(flow_dir, f"revision_b_check{round_number}.log"), "w") as log:
+        log.write(result.stdout + result.stderr)
+    if result.returncode != 0:
+        sys.exit(f"revision_b_held: the check around the deleted held wires failed, rc {result.returncode}")
+    for index in range(len(wiped)):
+        report_name = f"{drc}.check{index}"
+        if not os.path.exists(report_name):
+            sys.exit(f"revision_b_held: the check around the deleted held wires wrote no {report_name}")
+        with open(report_name) as report:
+            sources = []
+            for line in report:
+                if line.strip().startswith("srcs:"):
+                    sources = [source.partition(":")[2] for source in line.split()[1:]]
+                elif line.strip().startswith("bbox"):
+                    match = re.search(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)", line)
+                    if match is None:
+                        sys.exit(f"revision_b_held: check line not read: {line.strip()}")
+                    if any(source in to_route for source in sources) and any(source in wiped for source in sources):
+                        wiped_markers.append((sorted(set(sources)), [float(value) for value in match.groups()]))
+    for sources, box in wiped_markers[:40]:
+        print(f"revision_b_held: {' and '.join(sources)} beside a deleted held wire at {box[0]:.3f} {box[1]:.3f} um")
+wiped_held = {source for sources, _ in wiped_markers for source in sources if source in held_nets}
+release = sorted(set(release) | wiped_held)
+print(f"revision_b_held: round {round_number}, {len(wiped)} held nets lost wires in the router's view, "
+      f"{len(wiped_markers)} markers beside them, {len(wiped_held)} held nets among them")
+
 # Markers left between nets routed in this round, or such a net and the supply, a pin or a held net.
 # The routed nets in them and every routed net within a micron of one lose their wires, and the held
 # nets in them are released, so that the next round routes them all with room to move. In the probe
@@ -315,12 +398,14 @@ if len(marker_boxes) != markers:
     sys.exit(f"revision_b_held: {markers} markers, {len(marker_boxes)} boxes read")
 micron = block.getDbUnitsPerMicron()
 marker_boxes += [[value / micron for value in box] for _, _, _, _, _, box in overlaps]
+marker_boxes += [box for _, box in wiped_markers]
 ripped = []
 if marker_boxes and round_number < last_round:
     margin = 1.0
     boxes = [(round((x0 - margin) * micron), round((y0 - margin) * micron),
               round((x1 + margin) * micron), round((y1 + margin) * micron)) for x0, y0, x1, y1 in marker_boxes]
     ripped = set(nets_in_markers(drc, set(to_route))) | {routed_name for routed_name, *_ in overlaps}
+    ripped |= {source for sources, _ in wiped_markers for source in sources if source in to_route}
     for name in to_route:
         wire = block.findNet(name).getWire()
         if wire is None or name in ripped:

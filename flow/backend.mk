@@ -142,7 +142,7 @@ $(FLOW_DIR)/revision_b_held.odb: $(FLOW_DIR)/revision_b_held.inputs | $(FLOW_LIB
 	  rm -f $@ $(FLOW_DIR)/revision_b_round*.def $(FLOW_DIR)/revision_b_released.json $(FLOW_DIR)/revision_b_held*.log; \
 	  cp $< $(FLOW_DIR)/revision_b_rounds.inputs; \
 	fi
-	for round in 1 2 3; do \
+	for round in 1 2 3 4 5 6; do \
 	  log=revision_b_held$$([ $$round = 1 ] || echo _$$round); \
 	  if grep -qs "^revision_b_held: released" $(FLOW_DIR)/$$log.log; then \
 	    echo "revision_b_held: round $$round released its nets on these inputs before, not run again"; continue; \

@@ -260,8 +260,10 @@ limit = f"-droute_end_iter {first_passes if round_number == 1 else later_passes}
 # points inside the worker, and this session's access points are not revision A's (the first fixed
 # route stopped in pass 2 on a held scan input, DRT-1231, and the next one after pass 0 on a held
 # port). Every worker's route box is a run of whole gcells, so a pin inside one gcell has its wire
-# end and its access points on the same side of any box edge and stays on its net. Ports come off
-# too, onto a net of their own meanwhile, since the router crashed on a port without a net.
+# end and its access points on the same side of any box edge and stays on its net. SRAM pins come
+# off too, since a planar wire end on one does not count as connected and the connectivity check
+# then stopped the router (DRT-0206 on net357 in run 22's first try). Ports come off onto a net of
+# their own meanwhile, since the router crashed on a port without a net.
 # The router's connectivity check deletes, from its own copy, the wires of a net that it marks
 # modified and that do not lie between two of the net's connected pins. With every pin of a held
 # net detached, the whole held wire went from the router's view, while the database kept it, so
@@ -280,7 +282,7 @@ for name in sorted(held_nets):
     net = block.findNet(name)
     for iterm in list(net.getITerms()):
         boxes = [box for layer, box in iterm.getGeometries() if layer.getType() == "ROUTING"]
-        if boxes and not any(on_grid_line(box.xMin(), box.xMax(), lines_x) or on_grid_line(box.yMin(), box.yMax(), lines_y)
+        if iterm.getInst().getMaster().isCore() and boxes and not any(on_grid_line(box.xMin(), box.xMax(), lines_x) or on_grid_line(box.yMin(), box.yMax(), lines_y)
                              for box in boxes):
             kept += 1
             continue
@@ -291,7 +293,7 @@ for name in sorted(held_nets):
         detached.append((bterm, net))
         bterm.disconnect()
         bterm.connect(stand_in)
-print(f"revision_b_held: {len(detached)} pins of held nets detached for the router, {kept} inside one gcell kept on their nets")
+print(f"revision_b_held: {len(detached)} pins of held nets detached for the router, {kept} of standard cells inside one gcell kept on their nets")
 design.evalTclString(f"detailed_route {limit}-output_drc {drc} -drc_report_iter_step 1 -verbose 1")
 for term, net in detached:
     if isinstance(term, odb.dbBTerm):

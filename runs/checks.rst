@@ -162,3 +162,28 @@ revision A's ``6_final.odb``, the same list    ``0 pairs by layer, 0 routed nets
 It finds the same held nets as sign-off's routing and LVS checks on run 20's final database, but
 not the corner spacing between ``_29131_`` and ``net1451`` on M2, since it knows only the minimum
 spacing of each layer.
+
+Held wires that the router deleted
+----------------------------------
+
+The router's connectivity check deletes, from the router's own copy, the wire of a held net that
+it marks modified and that does not lie between two connected pins, and writes a recheck marker
+for every piece. The scratch route collects the held nets with such markers from the report of
+every pass, and runs the router's own rule check (``drt::check_drc``) in a separate session,
+within a micron of each of those wires. A marker there between a routed net and one of them counts
+as a router marker. ``eco/revision_b_deleted_probe.py`` runs that code on a DEF and a list of
+routed nets, with the named held nets taken as deleted. It failed on run 20's spliced database and
+passed on revision A's:
+
+=============================================  =====================================================================
+Input                                          Output
+=============================================  =====================================================================
+run 20's ``revision_b_route.odb`` as DEF,      ``_23948_ and _37541_ beside a deleted held wire at 53.892 176.184 um``
+the 14,946 changed nets, with ``_37541_`` and  and 32 more markers, exit status 1
+``_28203_`` taken as deleted
+revision A's ``6_final.def``, the same list    ``0 markers beside them``, exit status 0
+and nets
+=============================================  =====================================================================
+
+Unlike the overlap check, it applies every rule of the router, the end-of-line and corner spacing
+included, but only around held wires that the router is known to have lost.

@@ -251,7 +251,7 @@ def nets_in_markers(report, nets):
 first_passes = int(os.environ.get("DROUTE_END_ITER", "16"))
 later_passes = 16
 drc = os.path.join(reports, f"revision_b_held_drc{'' if round_number == 1 else round_number}.rpt")
-for stale in [drc] + glob.glob(f"{drc}-*.rpt"):
+for stale in glob.glob(drc) + glob.glob(f"{drc}-*.rpt"):
     os.remove(stale)
 limit = f"-droute_end_iter {first_passes if round_number == 1 else later_passes} "
 

@@ -255,23 +255,28 @@ for stale in glob.glob(drc) + glob.glob(f"{drc}-*.rpt"):
     os.remove(stale)
 limit = f"-droute_end_iter {first_passes if round_number == 1 else later_passes} "
 
-# Pins of held nets that touch a gcell line come off their nets for the router and go back after it.
-# The router treats a fixed wire's end on a pin as a connection that needs one of the pin's access
-# points inside the worker, and this session's access points are not revision A's (the first fixed
-# route stopped in pass 2 on a held scan input, DRT-1231, and the next one after pass 0 on a held
-# port). Every worker's route box is a run of whole gcells, so a pin inside one gcell has its wire
-# end and its access points on the same side of any box edge and stays on its net. SRAM pins come
-# off too, since a planar wire end on one does not count as connected and the connectivity check
-# then stopped the router (DRT-0206 on net357 in run 22's first try). Ports come off onto a net of
-# their own meanwhile, since the router crashed on a port without a net.
-# The router's connectivity check deletes, from its own copy, the wires of a net that it marks
-# modified and that do not lie between two of the net's connected pins. With every pin of a held
-# net detached, the whole held wire went from the router's view, while the database kept it, so
-# routed nets crossed it without a marker (run 20, _37541_ and four more). A net with pins left on
-# keeps the wires between them.
+# A held net keeps its pins when every one is a standard-cell pin inside one gcell, and loses them
+# all otherwise. The router treats a fixed wire's end on a pin as a connection that needs one of
+# the pin's access points inside the worker, and this session's access points are not revision
+# A's (the first fixed route stopped in pass 2 on a held scan input, DRT-1231, and the next one
+# after pass 0 on a held port). Every worker's route box is a run of whole gcells, so a pin inside
+# one gcell has its wire end and its access points on the same side of every box edge.
+# The router's connectivity check deletes, from its own copy, the wires of a net that a worker
+# marked modified and that do not lie between two of the net's connected pins. With every pin of a
+# held net detached the whole held wire went from the router's view, while the database kept it,
+# so routed nets crossed it without a marker (run 20, _37541_ and four more). With only some pins
+# detached the check stopped the router instead (DRT-0206): a held wire that runs through a
+# detached pin, or reaches an SRAM pin with a planar end, no longer joins the pins that stay.
+# Ports go on a net of their own meanwhile, since the router crashed on a port without a net.
 def on_grid_line(low, high, lines):
     index = bisect.bisect_left(lines, low)
     return index < len(lines) and lines[index] <= high
+
+
+def inside_one_gcell(iterm):
+    boxes = [box for layer, box in iterm.getGeometries() if layer.getType() == "ROUTING"]
+    return iterm.getInst().getMaster().isCore() and boxes and not any(
+        on_grid_line(box.xMin(), box.xMax(), lines_x) or on_grid_line(box.yMin(), box.yMax(), lines_y) for box in boxes)
 
 
 lines_x = sorted(set(grid_x) | {die.xMin(), die.xMax()})
@@ -280,12 +285,10 @@ detached = []
 kept = 0
 for name in sorted(held_nets):
     net = block.findNet(name)
+    if not net.getBTerms() and all(inside_one_gcell(iterm) for iterm in net.getITerms()):
+        kept += 1
+        continue
     for iterm in list(net.getITerms()):
-        boxes = [box for layer, box in iterm.getGeometries() if layer.getType() == "ROUTING"]
-        if iterm.getInst().getMaster().isCore() and boxes and not any(on_grid_line(box.xMin(), box.xMax(), lines_x) or on_grid_line(box.yMin(), box.yMax(), lines_y)
-                             for box in boxes):
-            kept += 1
-            continue
         detached.append((iterm, net))
         iterm.disconnect()
     for bterm in list(net.getBTerms()):
@@ -293,7 +296,7 @@ for name in sorted(held_nets):
         detached.append((bterm, net))
         bterm.disconnect()
         bterm.connect(stand_in)
-print(f"revision_b_held: {len(detached)} pins of held nets detached for the router, {kept} of standard cells inside one gcell kept on their nets")
+print(f"revision_b_held: {len(detached)} pins of held nets detached for the router, {kept} held nets keep their pins")
 design.evalTclString(f"detailed_route {limit}-output_drc {drc} -drc_report_iter_step 1 -verbose 1")
 for term, net in detached:
     if isinstance(term, odb.dbBTerm):

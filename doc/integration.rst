@@ -85,16 +85,16 @@ The specification allows 3% of static IR drop for each rail, shared between the 
 their drops add. Sign-off feeds the block over its M7 pins and measures the block's own grid.
 
 =============================  ===================  ===================
-Static drop, worst rail        Revision A (run 13)  Revision B (run 20)
+Static drop, worst rail        Revision A (run 13)  Revision B (run 22)
 =============================  ===================  ===================
 Block grid, M1 to M7           1.92% (13.4 mV)      1.92% (13.4 mV)
 Left for M8, M9 and bumps      1.08% (7.6 mV)       1.08% (7.6 mV)
 =============================  ===================  ===================
 
 The figures are estimates, since the SRAMs' currents come from their typical view. Revision B keeps
-the grid and adds 717 cells to its load. Its figure comes from the sign-off run on run 20's
-database, which failed its routing and LVS checks, so it will be measured again on the database
-that passes.
+the grid and adds 717 cells to its load. Its figure comes from the sign-off run on run 22's
+database, which failed its routing check on one corner spacing, so it will be measured again on
+the database that passes.
 
 Port buffers and resets
 -----------------------
@@ -125,13 +125,13 @@ report on each final database:
 =============  ============  ============  ============  ============
 Clock          A, SS         A, FF         B, SS         B, FF
 =============  ============  ============  ============  ============
-``clk``        291.1 ps      174.1 ps      294.7 ps      176.4 ps
-``cfg_clk``    230.5 ps      132.1 ps      231.3 ps      132.5 ps
+``clk``        291.1 ps      174.1 ps      294.2 ps      176.0 ps
+``cfg_clk``    230.5 ps      132.1 ps      231.2 ps      132.4 ps
 =============  ============  ============  ============  ============
 
-Revision A's figures come from run 13 and revision B's from run 20, whose database failed sign-off's
-routing and LVS checks. Revision B's tree is revision A's, cell for cell, and its rerouted clock nets
-add about 3.6 ps at SS.
+Revision A's figures come from run 13 and revision B's from run 22, whose database failed sign-off's
+routing check on one corner spacing. Revision B's tree is revision A's, cell for cell, and its
+rerouted clock nets add about 3.1 ps at SS.
 
 Pin maps
 --------

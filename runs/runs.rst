@@ -114,6 +114,9 @@ B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7
       timing ECO, finish; sign-off
 21    overlap check after every round         round 1                                                    2
 21    second round, 557 nets, 5 released      round 2                                                    0
+22    held nets keep their pins when all lie  routed, GDS      +11.5       0           +0.54             0         63,647 cells
+      in single gcells; deleted held wires
+      checked; three rounds; sign-off
 ====  ======================================  ===============  ==========  ==========  ======  ========  ========  ===============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and
@@ -175,8 +178,15 @@ setup. Its slack and hold come from sign-off, whose ``routing`` and ``lvs`` chec
 routed through six held nets without a marker from the router. Its DRC column is the router's.
 Run 21 adds the project's overlap check to every round. Its first round ended with run 20's 2 markers
 and found run 20's 24 pairs of routed and held wires. Its second round ended without a marker, but
-the check found 10 pairs on two other held nets, and its third round had no result at the end of
-the session (Revision B ECO).
+the check found 10 pairs on two other held nets, and its third round was stopped with the session
+(Revision B ECO).
+
+Run 22 found why the router lost held wires: its connectivity check deletes the wire of a net with
+no connected pins once a worker marks the net modified, and the scratch route had detached every
+held pin. A held net now keeps its pins when every one is a standard-cell pin inside one gcell, and
+the held nets that still lose wires are checked with the router's own rules. Its three rounds
+ended clean, and sign-off passed every check but ``routing``, which found one corner spacing between
+a routed and a held wire that the router does not report. Its slack and hold come from sign-off.
 
 Run 14 is revision B on run 13's final database, with every east port at the revised budgets. Its
 first ECO rerouted the changed nets and the pin strip beside group 0's new pins, and its scratch

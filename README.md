@@ -47,7 +47,7 @@ Revision B, the change order, is a script on revision A's final database (`make 
 
 Open:
 
-* Revision B is not yet routed clean. Runs 16 to 21 are the history of the scratch route ([Revision B ECO](runs/revision_b.rst)). In runs 20 and 21 routed wires crossed held wires without a marker, because the router's connectivity check deletes, from its own view, the wire of a held net whose pins were all detached once a worker marks the net modified (74 recheck markers on `_37541_` after the first pass). Run 22 keeps the pins of held nets whose pins each lie inside one gcell, which rules out the missing access points (DRT-1231) that made the pins come off, and checks the held wires that the router still deletes with the router's own rules (`drt::check_drc`) and the overlap check. Its three rounds ended clean (104 minutes), the splice kept all 51,426 other wires, and sign-off passed every check but `routing`, which found one corner spacing between `_29131_` (held) and `net1451` (routed). The router reported nothing there, and the router's own rule check reports it among 22 such markers between routed and held wires, 21 of which sign-off does not count, so the scratch route cannot yet tell which wire to move. The two nets end on neighbouring pins of one cell, and `_29131_` stayed held because the ECO's covering rule does not look at the cells of the covering nets it adds, `net1451` being one. Hold at FF on run 22 is +0.54 ps by sign-off.
+* Revision B is not yet routed clean. Runs 16 to 21 are the history of the scratch route ([Revision B ECO](runs/revision_b.rst)). In runs 20 and 21 routed wires crossed held wires without a marker, because the router's connectivity check deletes, from its own view, the wire of a held net whose pins were all detached once a worker marks the net modified (74 recheck markers on `_37541_` after the first pass). Run 22 keeps the pins of held nets whose pins each lie inside one gcell, which rules out the missing access points (DRT-1231) that made the pins come off, and checks the held wires that the router still deletes with the router's own rules (`drt::check_drc`) and the overlap check. Its three rounds ended clean (104 minutes), the splice kept all 51,426 other wires, and sign-off passed every check but `routing`, which found one corner spacing between `_29131_` (held) and `net1451` (routed). The router reported nothing there, and the router's own rule check reports it among 22 such markers between routed and held wires, 21 of which sign-off does not count, so the scratch route cannot yet tell which wire to move. The two nets end on neighbouring pins of one cell, and the miss comes from a 9 nm M2 patch that the router put on `net1451`'s line end, which the project's overlap check does not read since patches are not path shapes. Hold at FF on run 22 is +0.54 ps by sign-off.
 * Release 1.0 has not been made. Run 15 was started as the release run (`make -j2 signoff` in a clean clone in an empty build folder), but `signoff` refuses `--record` together with `--release`, since a release compares its figures with the committed record, so revision A's sign-off run stopped at once. Make ended after 158 minutes, once revision B's ECO beside it had finished, with revision A built to GDS, its hand-off views written and its project checks passed. `make signoff SIGNOFF_FLAGS=--release` then went on in the same folder at commit `b7bd419`, which changes only the Makefile's comment and this README, and redid no stage. Revision A's `--release` sign-off passed there after 3 hours 20 minutes on 3 cores. Its revision B route was stopped then, so revision B has neither a passing `--record` run nor its release run, and the wall time of one whole `make signoff` is still not known.
 * Equivalence: on revision A, `rtl` proves 33,632 of 33,650 compare points. The other 18, bit 6 of each partition size in the fabric's copy of the configuration, rest on 64 random runs of 20,000 cycles. No accepted partition write reaches 64, so these flops read 0 from the first move after a fabric reset, but they have no reset, so the proof cannot take 0 as their start value. The 252 next-state proofs that read them assume that value. `equiv` is a full proof.
 * The timing ECO of revision A only swaps threshold voltages. The 934,810 router markers of run 11's resizing ECO were traced to extraction, which rewrites every wire in the session's database, so an ECO that routes must write its database from a session that never extracted ([Routing runs](runs/routing.rst)).

@@ -117,7 +117,8 @@ Clocks
 ------
 
 ``clk`` (850 MHz) and ``cfg_clk`` (100 MHz) enter on the south edge. The two clocks are asynchronous,
-and every crossing between them inside the block has a synchronizer. Revision B keeps revision A's
+and every crossing between them inside the block has a synchronizer. The crossing needs ``clk`` to
+run at least four times as fast as ``cfg_clk``. Revision B keeps revision A's
 tree, so only the extracted wires around it differ. The timing models carry the latency, so the top
 level balances its own registers against them. Mean insertion delay to the registers, from the clock
 report on each final database:

@@ -6,7 +6,7 @@ Honiton-NoC carries memory requests from twelve requesters to one LPDDR5X contro
 Clocks and resets
 -----------------
 
-The fabric runs on ``clk`` at 850 MHz. The register port runs on ``cfg_clk`` at 100 MHz, asynchronous to ``clk``. Every port except the register port and ``cfg_rst_n`` belongs to ``clk``.
+The fabric runs on ``clk`` at 850 MHz. The register port runs on ``cfg_clk`` at 100 MHz, asynchronous to ``clk``. The crossing between the two domains needs ``clk`` to run at least four times as fast as ``cfg_clk``. Every port except the register port and ``cfg_rst_n`` belongs to ``clk``.
 
 Each domain has its own active-low reset, ``rst_n`` for the fabric and ``cfg_rst_n`` for the register port. Both may assert asynchronously and are released inside the block through a two-flop synchronizer. A reset must be held for at least two cycles of its own clock.
 
@@ -73,7 +73,7 @@ A packet is one head flit, followed for a write by one to eight data flits. The 
      - user
      - Carried unchanged
 
-Each port owns ``FLOWS / 4`` flows, 4 in the delivered configuration (``FLOWS`` = 16). Only the low ``log2(FLOWS / 4)`` bits of ``flow`` select the flow, and the field is carried unchanged. Data flits are carried unchanged.
+Each port owns ``FLOWS / 4`` flows, 4 in the delivered configuration (``FLOWS`` = 16). ``FLOWS`` is 8, 16 or 32, so that ``FLOWS`` / 4 is a power of two. Only the low ``log2(FLOWS / 4)`` bits of ``flow`` select the flow, and the field is carried unchanged. Data flits are carried unchanged.
 
 Once a head is transferred, its data flits must be offered on consecutive cycles. Ready may still stall them. A cycle after a head has been transferred and before the packet's last flit has been transferred, in which ``req{P}_valid`` is low, is a gap. The block delivers the packet whole, and sets port P's bit in the ``GAP`` status register.
 
@@ -106,7 +106,7 @@ Memory controller request port
 
 The request port has no ready. The block sends a flit only while it holds a credit. After a fabric reset it holds ``MC_CREDITS`` credits, the value committed before that reset. The controller returns one credit for each flit that leaves its buffer, so ``MC_CREDITS`` must not exceed the controller's request buffer. The reset value of 8 is safe for any controller with at least 8 entries.
 
-The flits of one packet leave without any other packet's flits between them. Idle cycles between them are possible, while the block waits for a data flit from the requester.
+The flits of one packet leave without any other packet's flits between them. Idle cycles between them are possible, while the block waits for a data flit from the requester or for a controller credit.
 
 Memory controller response port and response channels
 -----------------------------------------------------
@@ -159,7 +159,7 @@ Memory controller response port and response channels
      - 5
      - ``{port[1:0], flow[2:0]}``, with port counted within the group
 
-A response flit goes to group ``port / 4`` with ``port mod 4`` in its id. A flit whose port is 12 to 15 has no group: it is accepted, discarded, and counted in ``UNKNOWN_ID``. Response flits leave in the order in which they were accepted, and a group channel that is not ready stalls the flits behind it once the block's two-entry input buffer is full.
+A response flit goes to group ``port / 4`` with ``port mod 4`` in its id. A flit whose port is 12 to 15 has no group: it is accepted, discarded, and counted in ``UNKNOWN_ID``. Response flits of each group leave in the order in which they were accepted. A flit for another group may pass one held on a group channel that is not ready, and the next flit for that group then stalls the flits behind it once the block's two-entry input buffer is full.
 
 Register port
 -------------
@@ -279,9 +279,9 @@ Registers come in three kinds. Staged registers are written by software. A write
      - [0] active, [1] urgent, [2] holds a token of the higher backbone, [3] holds a token of the lower backbone, [4] route link (0 higher, 1 lower), [6:5] route class, [7] waiting for a drain
      - 0x40 (inactive, class 2 on the higher backbone's link)
 
-Other numbers read 0 and ignore writes, and are acknowledged one cycle after the access is taken. Registers read back what was written, so a weight or window of 0 reads 0 although the fabric takes it as 1. Reserved bits read 0.
+Numbers 0x40 to 0x9F are all fabric status registers, and those of flows f ≥ ``FLOWS`` read 0. Other numbers read 0 and ignore writes, and are acknowledged one cycle after the access is taken. Registers read back what was written, so a weight or window of 0 reads 0 although the fabric takes it as 1. Reserved bits read 0.
 
-A write to a ``PARTITION`` register is refused unless each of its three sizes is at least 8 and they add up to 64. A refused write leaves the register unchanged and sets ``STATUS[0]``. A write to ``COMMIT`` while a commit is in progress is acknowledged once the earlier commit has completed.
+A write to a ``PARTITION`` register is refused unless each of its three sizes is at least 8 and they add up to 64. A refused write leaves the register unchanged and sets ``STATUS[0]``. A write to ``COMMIT`` while a commit, or the load after a fabric reset, is in progress is acknowledged once that has completed. A commit made while the fabric is in reset completes at once, and the load at the reset's end carries it.
 
 Fabric status registers are sampled in the fabric when they are read. ``GAP`` and ``UNKNOWN_ID`` are cleared only by a fabric reset. A read of a fabric status register while the fabric is in reset, or not yet configured, returns 0.
 
@@ -321,7 +321,7 @@ Ordering and arbitration
 
 The block keeps the order of every flow: the flits of one flow leave on ``mc_req`` in the order in which they entered, whatever route changes happen in between. The order between different flows is free, within the weights below. Two packets of different flows to the same address can therefore leave in either order. Requesters that need an order between them must use one flow.
 
-Each satellite measures every flow over the activity window, which starts when the fabric is configured after a reset and repeats every ``WINDOW`` cycles. A head is counted one cycle after the satellite sends it on a link, so a head sent in a window's last cycle counts in the next window. At the window's end a flow is active if it sent at least ``THRESHOLD`` heads in the window, and urgent if any of those heads had ``urgent`` set. An active flow asks for a token of its satellite's higher backbone, or of the lower one if the higher has none for it. An active urgent flow with a token travels in class 0, an active flow with a token in class 1, and every other flow in class 2 on its last route. The token rules follow the reference thesis "Quality-of-Service for Network-on-Chip-based Smartphone/Tablet Systems-on-Chip", section 4.2, as detailed in the plan.
+Each satellite measures every flow over the activity window, which starts when the fabric is configured after a reset and repeats every ``WINDOW`` cycles. A head is counted one cycle after the satellite sends it on a link, so a head sent in a window's last cycle counts in the next window. A new ``WINDOW`` applies to the window in progress, which ends once it has lasted the new length, or at once if it already has. At the window's end a flow is active if it sent at least ``THRESHOLD`` heads in the window, and urgent if any of those heads had ``urgent`` set. An active flow asks for a token of its satellite's higher backbone, or of the lower one if the higher has none for it. An active urgent flow with a token travels in class 0, an active flow with a token in class 1, and every other flow in class 2 on its last route. The token rules follow the reference thesis "Quality-of-Service for Network-on-Chip-based Smartphone/Tablet Systems-on-Chip", section 4.2, as detailed in the plan.
 
 A queue weight W lets a virtual queue send up to W packets in a row while it has packets, before the round-robin moves to the next virtual queue. The root weights work the same way between backbones. A weight of 0 is read as 1.
 

@@ -42,7 +42,7 @@ Units
      -
      - ``fakeregfile_64x64`` with the write mask tied high, ASAP7 ICG with test enable, two-flop synchronizer, reset synchronizer
 
-The sizing parameter is ``FLOWS``, the flows tracked by each satellite, a multiple of 4 from 8 to 32. Each request port owns ``FLOWS / 4`` of them. The twelve SRAMs are fixed. The first synthesis gave 44,337 logic cells (no buffers or ties) at ``FLOWS`` = 8, 50,554 at 16 and 62,560 at 32, so ``FLOWS`` is 16, the count nearest the estimate of 48,000.
+The sizing parameter is ``FLOWS``, the flows tracked by each satellite. ``FLOWS`` is 8, 16 or 32, so that ``FLOWS`` / 4 is a power of two. Each request port owns ``FLOWS / 4`` of them. The twelve SRAMs are fixed. The first synthesis gave 44,337 logic cells (no buffers or ties) at ``FLOWS`` = 8, 50,554 at 16 and 62,560 at 32, so ``FLOWS`` is 16, the count nearest the estimate of 48,000.
 
 Topology
 --------
@@ -119,7 +119,7 @@ The token rules are these.
 * A backbone ignores a release from a flow that does not hold its token, and a satellite ignores an evict for a flow that has already released that token. Without both rules, an evict that crosses a release creates a token.
 * An active flow sitting below a backbone of which its satellite is link 0 claims that backbone again, as an ordinary claim that can evict, whenever the backbone shows tokens held by the other satellite. Without this rule a stale count can leave a group 0 flow below a group 1 flow for as long as the latter stays active.
 * A flow's release leaves before any later claim of the same flow on the same channel, and each channel carries releases ahead of claims. A claim from a flow that still holds the token therefore never reaches a backbone.
-* Claims that meet in one cycle are served in satellite priority order, then flow number.
+* Claims that meet in one cycle are served in satellite priority order, then flow number, lowest first.
 
 Messages run on one token channel per satellite-backbone pair, registered at both ends, so a claim is answered about four cycles after it leaves.
 

@@ -30,7 +30,7 @@ include flow/backend.mk
 early: build/flow/3_place.odb
 	signoff run $(CONFIG) --early build/flow/3_place.odb --out build/signoff-early
 
-ci: test ci-flow early check-floorplan
+ci: test ci-flow early check-floorplan flows32
 
 # Every result from the sources: both revisions to GDS with their hand-off views, each sign-off run
 # with its figures recorded, and the project's own checks on each final database. Revision A's sign-off

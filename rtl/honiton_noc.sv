@@ -416,7 +416,7 @@ module honiton_noc #(
       end
     end else if (status_select >= 8'h40 && status_select < 8'h40 + 8'(32 * GROUPS)) begin
       for (int group = 0; group < GROUPS; group++) begin
-        if ((status_select - 8'h40) >> 5 == 8'(group) && status_select[4:0] < 5'(FLOWS - 1) + 5'd1) begin
+        if ((status_select - 8'h40) >> 5 == 8'(group) && 6'(status_select[4:0]) < 6'(FLOWS)) begin
           status_word[7:0] = flow_status[group];
         end
       end

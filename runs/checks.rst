@@ -187,3 +187,46 @@ and nets
 
 Unlike the overlap check, it applies every rule of the router, the end-of-line and corner spacing
 included, but only around held wires that the router is known to have lost.
+
+FLOW registers at FLOWS = 32
+----------------------------
+
+Sign-off's bench builds the block at its default of ``FLOWS`` = 16 with no parameter override, so
+sign-off never reads the ``FLOW`` registers of a larger block. ``make flows32``
+(``scripts/flows32.sh``) builds the bench with ``+define+HONITON_TB_DUT_PARAMS=#(.FLOWS(32))``,
+which the bench puts on its instance of the block, and runs ``flow_registers`` and then the twelve
+runs of ``design.json``. Each run must end with ``BENCH PASS``, and its read of ``ID`` must give 32
+flows.
+
+``flow_registers`` reads every number from 0x40 to 0x9F once the fabric is configured, and expects
+0x40 for each flow below ``FLOWS`` and 0 for the others (Honiton-NoC interface, Register port).
+The last flow of port 11 then takes B1's one token, and every number is read again, with 0x25
+(active, higher token, class 1) expected from that flow. At 32 flows this is ``FLOW_S2_F31``,
+register 0x9F. The run takes 10,793 cycles at either ``FLOWS``, and passes at 16 on the default
+build.
+
+Before the fix, the read path of the block compared the flow field as
+``status_select[4:0] < 5'(FLOWS - 1) + 5'd1``, whose right side wraps to 0 in five bits at 32
+flows, so every number from 0x40 to 0x9F read 0. A copy of the RTL, bench, model, scripts and
+``design.json`` outside the repository, with that version of ``honiton_noc.sv``, made the script
+exit with status 1 after 9 minutes 37 seconds. Every run that reads a ``FLOW`` register failed,
+eleven of thirteen, and only ``latency`` and ``stream9`` passed. Among its lines were::
+
+    flows32: flow_registers: BENCH ERROR [flow_registers] cycle 164: after reset: FLOW_S0_F0
+    (register 40) reads 00000000, expected 40 (FLOWS 32)
+    flows32: workload: BENCH ERROR [workload] cycle 14093: after the workload: FLOW of satellite 0
+    flow 0 reads 00 = inactive higher-link class 0, expected an idle flow in class 2
+    flows32: latency: pass
+    flows32: tokens: BENCH ERROR [tokens] cycle 913: idle flow after a window: FLOW of port 1 flow 0
+    reads 00 = inactive higher-link class 0, expected 40 = inactive higher-link class 2
+    flows32: evict_release: BENCH ERROR [evict_release] cycle 20675: S1 flow activation: port 4
+    flow 0 never became active
+    flows32: FAIL
+
+On the fixed RTL all thirteen runs pass and the script ends with ``flows32: PASS`` after 11 minutes
+11 seconds, nearly all of it the Verilator build on three cores. With no define the bench builds
+the block as before, and ``signoff run --only design,bench`` passes on it (14 of 14 and 16 of 16
+items) with the same figures, 1 flit per cycle each way and latencies of 6 and 2 cycles. The
+script also fails, before any build, on a missing source file (``flows32: FAIL: rtl/noc_regs.sv is
+missing``) and without Verilator on the path, and on a source that does not compile (``flows32: FAIL: verilator could not build the bench``). Its time-out
+of 120 s per run was not seen to trigger.

@@ -5,7 +5,7 @@ CHECKS_DIR ?= build/checks
 # The placed database by default; make signoff gives the final one
 CHECK_ODB ?= $(FLOW_DIR)/3_place.odb
 
-.PHONY: reset-xcheck scan-shift slvt-share utilization late-sync
+.PHONY: reset-xcheck scan-shift slvt-share utilization late-sync flows32
 
 reset-xcheck:
 	scripts/reset_xcheck.sh
@@ -14,6 +14,10 @@ reset-xcheck:
 # design check refuses a bind into the design
 late-sync:
 	scripts/late_sync.sh
+
+# Every bench run and the FLOW register sweep with the block built at FLOWS = 32
+flows32:
+	scripts/flows32.sh
 
 scan-shift: $(CHECK_ODB)
 	scripts/scan_shift.sh -odb $(CHECK_ODB) -chains $(FLOW_DIR)/3_1_scan_chains.txt -out $(CHECKS_DIR)/scan_shift

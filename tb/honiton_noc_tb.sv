@@ -1,5 +1,10 @@
 `timescale 1ns / 1ps
 
+// Parameters of the dut, none by default (for example +define+HONITON_TB_DUT_PARAMS=#(.FLOWS(32)))
+`ifndef HONITON_TB_DUT_PARAMS
+`define HONITON_TB_DUT_PARAMS
+`endif
+
 // Self-checking testbench of honiton_noc, one run per +test=NAME
 module honiton_noc_tb;
   import noc_tb_pkg::*;
@@ -60,7 +65,7 @@ module honiton_noc_tb;
   wire [31:0] cfg_rdata;
   wire [15:0] scan_out;
 
-  honiton_noc dut (
+  honiton_noc `HONITON_TB_DUT_PARAMS dut (
     .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .scan_en(1'b0), .scan_in(16'h0), .scan_out(scan_out),
     .req0_valid(req_valid[0]), .req0_ready(req_ready[0]), .req0_flit(req_flit[0]),
     .req1_valid(req_valid[1]), .req1_ready(req_ready[1]), .req1_flit(req_flit[1]),
@@ -2100,6 +2105,52 @@ module honiton_noc_tb;
     pass();
   endtask
 
+  // Every FLOW number of the three satellites: the holder's state, the reset value for every other
+  // flow, and 0 past FLOWS
+  task automatic expect_flow_registers(logic [7:0] holder, logic [7:0] holder_state, string what);
+    logic [31:0] value;
+    logic [7:0] expected;
+    for (int s = 0; s < GROUPS; s++) begin
+      for (int f = 0; f < 32; f++) begin
+        logic [7:0] address = REG_FLOW_BASE + 8'(32 * s + f);
+        if (f >= model.flows) expected = 8'h00;
+        else if (address == holder) expected = holder_state;
+        else expected = IDLE_HIGHER;
+        read_register(address, value);
+        if (value != {24'h0, expected}) begin
+          fail($sformatf("%s: FLOW_S%0d_F%0d (register %h) reads %h, expected %h (FLOWS %0d)", what, s, f, address, value,
+                         expected, model.flows));
+        end
+      end
+    end
+  endtask
+
+  // Run: every FLOW number after reset, then with the last flow of port 11 holding B1's token
+  task automatic test_flow_registers();
+    int holder_port = PORTS - 1;
+    int holder_flow;
+    logic [7:0] holder;
+    watchdog_cycles = 30000;
+    start_up();
+    wait_configured();
+    note($sformatf("FLOWS %0d", model.flows));
+    expect_flow_registers(8'h00, 8'h00, "after reset");
+
+    set_token_registers(512, 6, 32'h01_0101);
+    holder_flow = flows_per_port - 1;
+    holder = flow_register(holder_port, holder_flow);
+    token_flow(holder_port, 1, 0);
+    gen_flows[holder_port] = 8'(1 << holder_flow);
+    find_window_end(holder_port, holder_flow, "activation");
+    wait_cycles(60);
+    expect_tokens(1, 0, 0, 1, "B1 held by S2");
+    note($sformatf("register %h holds B1's token", holder));
+    expect_flow_registers(holder, ON_HIGHER, "one S2 flow on B1");
+    expect_tokens(1, 0, 0, 1, "B1 after the reads");
+    drain("flow_registers");
+    pass();
+  endtask
+
   // Run: gaps, unknown ids and stalls on both sides
   task automatic test_errors();
     int blocked = 0;
@@ -2170,6 +2221,7 @@ module honiton_noc_tb;
       "drain": test_drain();
       "config": test_config();
       "errors": test_errors();
+      "flow_registers": test_flow_registers();
       default: fail($sformatf("no run named %s", test_name));
     endcase
   end

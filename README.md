@@ -63,7 +63,7 @@ The tools are those of the machine: Yosys with read_slang, OpenROAD, Verilator, 
 | Command | What it does |
 |---|---|
 | `make test` | The test command that CI runs: `signoff run signoff/honiton_noc.toml --only lock,design,bench,mutants,coverage` |
-| `make ci` | Everything CI runs: the test command, the flow through global placement with its constraint, macro and supply checks, the early sign-off on the placed database, and the floorplan check (about 24 minutes) |
+| `make ci` | Everything CI runs: the test command, the flow through global placement with its constraint, macro and supply checks, the early sign-off on the placed database, the floorplan check, and every bench run at `FLOWS` = 32 (about 24 minutes before the last, which adds about 11) |
 | `make signoff` | Both revisions from the sources: revision A's flow to GDS, revision B's ECO, route, fill, extraction and stream, the hand-off views and pin list, each sign-off run with `--record` (`SIGNOFF_FLAGS=--release` for a release, which compares its figures with the committed record), and the project's checks on each final database; `make -j2 signoff` runs revision A's sign-off beside revision B's ECO |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `final` | Revision A stage by stage, each saving a database in `build/flow/` and rerunning when its inputs change by content |
 | `make eco` | Revision A's timing ECO on the routed database: SLVT swaps on extracted wires, no new routing |
@@ -73,5 +73,6 @@ The tools are those of the machine: Yosys with read_slang, OpenROAD, Verilator, 
 | `make model` | The Murphi models of the token protocol (about 90 s); `make model-faults` runs their fault variants |
 | `make reset-xcheck`, `scan-shift`, `slvt-share`, `utilization`, `clock-report`, `check-floorplan`, `frozen-compare`, `pin-list` | The project's own checks, each seen to fail on a bad input ([Flow checks on bad inputs](runs/checks.rst)) |
 | `make late-sync` | Every bench run with each synchronizer resolving a cycle late at random, outside sign-off |
+| `make flows32` | Every bench run and the `FLOW` register sweep with the block built at `FLOWS` = 32, outside sign-off |
 
 `build/` may be a link to a folder outside the checkout. Every result rebuilds from the committed files.

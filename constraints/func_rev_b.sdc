@@ -29,9 +29,13 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM has only a typical view, so it gets twice the derate of the kit cells.
+# The SRAM has only a typical view, so its delays get twice the kit cells' derate, and its setup and
+# hold requirements grow by the same 10%. A check's early factor scales its hold requirement and its
+# late factor its setup requirement, so both are 1.10.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 
 source /opt/signoff/sdc.tcl
 set fabric [at_mean_arrival clk]

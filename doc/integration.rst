@@ -38,9 +38,9 @@ the top. The clock ports have an ideal input edge while the models are written, 
 cell is counted into the arcs.
 
 The SRAM ``fakeregfile_64x64`` has a typical timing view only. Both Liberty models, the SPEF-based
-timing behind them, the power figure and the IR drop rest on it and are estimates. The SRAM paths
-carry twice the kit cells' derate to allow for that. The GDS, LEF, netlist and SPEF do not depend
-on it.
+timing behind them, the power figure and the IR drop rest on it and are estimates. The SRAM's delays
+carry twice the kit cells' derate to allow for that, and its setup and hold requirements are raised
+by 10%. The GDS, LEF, netlist and SPEF do not depend on it.
 
 What differs between the revisions
 ----------------------------------

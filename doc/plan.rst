@@ -316,4 +316,4 @@ The power grid has M1 and M2 rails on every row and straps on M5, M6 and M7, wit
 
 Signals are routed on M2 to M7 and the clock on M4 to M7. The clock enters at the south edge centre and runs up to the root of the tree near the die centre, which is at (76.5, 97.2) um in run 13. The clock tree tool builds the tree from ``BUFx12f_ASAP7_75t_L``. The SRAM clock pins are taken off the net while the tree is built, and then each SRAM's two clock pins get a tree buffer of their own, fed from the net that drives the nearest leaf of the register tree.
 
-The SRAM's Liberty view is typical only, so its timing carries a 10% derate, twice that of the kit cells, and every figure that rests on it is an estimate.
+The SRAM's Liberty view is typical only, so its delays carry a 10% derate, twice that of the kit cells, and its setup and hold requirements are raised by 10% as well. Every figure that rests on it is an estimate.

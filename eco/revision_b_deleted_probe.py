@@ -18,7 +18,7 @@ def_file, net_list, named = sys.argv[1], sys.argv[2], sys.argv[3:]
 # The check is taken from the scratch route's script as it stands, so that the probe runs that code
 source = open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "revision_b_held.py")).read()
 helpers = source[source.index("def wire_boxes(wire):"):source.index("# Held nets: every net with a wire")]
-check = source[source.index("# Held wires that the connectivity check deleted"):source.index("# Markers left between nets routed")]
+check = source[source.index("# Held wires that the connectivity check deleted"):source.index("# Routed wires too close to held wires")]
 
 platform = "/opt/orfs/flow/platforms/asap7"
 tech = Tech()

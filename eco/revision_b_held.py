@@ -385,6 +385,77 @@ release = sorted(set(release) | wiped_held)
 print(f"revision_b_held: round {round_number}, {len(wiped)} held nets lost wires in the router's view, "
       f"{len(wiped_markers)} markers beside them, {len(wiped_held)} held nets among them")
 
+# Routed wires too close to held wires by the router's own rules. The router judges its patches
+# against fixed wiring more loosely than a fresh check does: in run 22 a 9 nm M2 patch on a routed
+# line end stood 17 nm from a held via, against 20 nm of corner spacing, and the routing sign-off
+# found it. drt::check_drc runs in a session of its own on this round's wiring, over 40 um tiles
+# that overlap by a micron and hold routed wiring, since one check over the whole die took more than
+# 40 GB. A marker between a routed net and a held net releases the held net and rips up the routed
+# one, so that the next round routes the two together. Markers between two held nets are revision A's.
+die_def = os.path.join(flow_dir, f"revision_b_die{round_number}.def")
+design.evalTclString(f"write_def {die_def}")
+die_script = os.path.join(flow_dir, f"revision_b_die{round_number}.tcl")
+die_report = f"{drc}.die"
+micron = block.getDbUnitsPerMicron()
+routed_shapes = []
+for name in to_route:
+    wire = block.findNet(name).getWire()
+    if wire is not None:
+        segments, vias = wire_boxes(wire)
+        routed_shapes += [(x0, y0, x1, y1) for _, x0, y0, x1, y1 in segments] + [(x, y, x, y) for _, x, y in vias]
+tile, overlap = 40 * micron, micron
+tiles = []
+for x in range(die.xMin(), die.xMax(), tile):
+    for y in range(die.yMin(), die.yMax(), tile):
+        box = (x - overlap, y - overlap, min(x + tile, die.xMax()) + overlap, min(y + tile, die.yMax()) + overlap)
+        if any(x0 <= box[2] and x1 >= box[0] and y0 <= box[3] and y1 >= box[1] for x0, y0, x1, y1 in routed_shapes):
+            tiles.append(box)
+with open(die_script, "w") as script:
+    for name in (f"{platform}/lef/asap7_tech_1x_201209.lef", f"{platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+                 f"{platform}/lef/asap7sc7p5t_28_SL_1x_220121a.lef", f"{platform}/lef/fakeregfile_64x64.lef"):
+        script.write(f"read_lef {name}\n")
+    script.write(f"read_def {die_def}\nset_thread_count {threads}\n")
+    script.write("set_routing_layers -signal M2-M7 -clock M4-M7\n")
+    for index, box in enumerate(tiles):
+        script.write(f"drt::check_drc -box {{{' '.join(str(value) for value in box)}}} -output_file {die_report}{index}\n")
+for stale in glob.glob(f"{die_report}*"):
+    os.remove(stale)
+result = subprocess.run(["openroad", "-exit", die_script], capture_output=True, text=True)
+with open(os.path.join(flow_dir, f"revision_b_die{round_number}.log"), "w") as log:
+    log.write(result.stdout + result.stderr)
+if result.returncode != 0:
+    sys.exit(f"revision_b_held: the check over the tiles failed, rc {result.returncode}")
+routed_set = set(to_route)
+die_markers = []
+die_seen = set()
+for index in range(len(tiles)):
+    if not os.path.exists(f"{die_report}{index}"):
+        sys.exit(f"revision_b_held: the check over the tiles wrote no {die_report}{index}")
+    with open(f"{die_report}{index}") as report:
+        kind, sources = None, []
+        for line in report:
+            if line.startswith("violation type:"):
+                kind = line.split(":", 1)[1].strip()
+            elif line.strip().startswith("srcs:"):
+                sources = [source[4:] for source in line.split()[1:] if source.startswith("net:")]
+            elif line.strip().startswith("bbox"):
+                match = re.search(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)", line)
+                if match is None:
+                    sys.exit(f"revision_b_held: tile check line not read: {line.strip()}")
+                key = (kind, tuple(sorted(set(sources))), match.groups())
+                if key in die_seen:
+                    continue
+                die_seen.add(key)
+                if any(source in routed_set for source in sources) and any(source in held_nets for source in sources):
+                    die_markers.append((kind, sorted(set(sources)), [float(value) for value in match.groups()]))
+die_count = len(die_seen)
+for kind, sources, box in die_markers[:40]:
+    print(f"revision_b_held: {kind}, {' and '.join(sources)} at {box[0]:.3f} {box[1]:.3f} um")
+die_held = {source for _, sources, _ in die_markers for source in sources if source in held_nets}
+release = sorted(set(release) | die_held)
+print(f"revision_b_held: round {round_number}, {die_count} markers over {len(tiles)} tiles, {len(die_markers)} between a "
+      f"routed and a held net, {len(die_held)} held nets among them")
+
 # Markers left between nets routed in this round, or such a net and the supply, a pin or a held net.
 # The routed nets in them and every routed net within a micron of one lose their wires, and the held
 # nets in them are released, so that the next round routes them all with room to move. In the probe
@@ -404,6 +475,7 @@ if len(marker_boxes) != markers:
 micron = block.getDbUnitsPerMicron()
 marker_boxes += [[value / micron for value in box] for _, _, _, _, _, box in overlaps]
 marker_boxes += [box for _, box in wiped_markers]
+marker_boxes += [box for _, _, box in die_markers]
 ripped = []
 if marker_boxes and round_number < last_round:
     margin = 1.0
@@ -411,6 +483,7 @@ if marker_boxes and round_number < last_round:
               round((x1 + margin) * micron), round((y1 + margin) * micron)) for x0, y0, x1, y1 in marker_boxes]
     ripped = set(nets_in_markers(drc, set(to_route))) | {routed_name for routed_name, *_ in overlaps}
     ripped |= {source for sources, _ in wiped_markers for source in sources if source in to_route}
+    ripped |= {source for _, sources, _ in die_markers for source in sources if source in routed_set}
     for name in to_route:
         wire = block.findNet(name).getWire()
         if wire is None or name in ripped:

@@ -4,44 +4,64 @@ start = "build/flow/6_final.odb"
 keep = ["logic", "clock_tree", "outline", "placement"]
 reason = "group 0's port cells move to their pins in the north third, and repair moves a few cells that it resizes"
 except = [
-  "_57574_",
-  "_57729_",
-  "_57738_",
-  "_57949_",
-  "_64814_",
   "_78957_",
   "_78958_",
+  "_79129_",
+  "_79130_",
+  "_79137_",
   "_79142_",
+  "_79154_",
+  "_79156_",
+  "_79160_",
+  "_79164_",
+  "_79165_",
+  "_79169_",
+  "_79172_",
+  "_79177_",
+  "_79178_",
+  "_79179_",
+  "_79184_",
+  "_79185_",
+  "_79188_",
   "_80215_",
   "_80216_",
   "_80217_",
+  "_80218_",
+  "_80222_",
   "_80226_",
   "_80227_",
+  "_80242_",
+  "_80251_",
   "_80277_",
   "_80278_",
   "_80293_",
   "_80294_",
+  "_80321_",
+  "_80343_",
   "_80345_",
   "_80346_",
+  "_80355_",
   "_80372_",
   "_80373_",
   "_80392_",
+  "_80393_",
   "_80394_",
   "_80395_",
+  "_80405_",
+  "_80406_",
   "_80416_",
   "_80423_",
+  "_80424_",
   "_80425_",
+  "_80426_",
   "_80427_",
-  "_80428_",
   "_80431_",
+  "_80432_",
   "_80436_",
+  "_80437_",
   "_80440_",
-  "_80446_",
   "_91183_",
-  "_91323_",
-  "_91547_",
   "input2501",
-  "output2678",
   "output2680",
   "output2683",
   "output2684",
@@ -181,13 +201,10 @@ except = [
   "output2824",
   "output2825",
   "output2826",
-  "wire3399",
-  "wire3400",
-  "wire3401",
-  "fanout3709",
   "fanout3710",
   "fanout3711",
   "fanout3712",
+  "fanout3713",
   "fanout3716",
   "fanout3717",
   "fanout3718",
@@ -196,527 +213,527 @@ except = [
   "fanout3722",
   "fanout3723",
   "fanout3724",
-  "rebuffer5585",
-  "fanout4308",
+  "fanout4022",
   "fanout4310",
   "fanout4314",
   "fanout4315",
   "fanout4612",
+  "fanout4613",
   "fanout4921",
-  "hold5761",
-  "hold5765",
-  "hold5781",
-  "hold5787",
-  "hold5789",
-  "hold5792",
-  "hold5796",
-  "hold5798",
-  "hold5806",
-  "hold5810",
-  "hold5818",
-  "hold5820",
-  "hold5826",
-  "hold5830",
-  "hold5834",
-  "hold5852",
-  "hold5857",
-  "hold5861",
-  "hold5867",
-  "hold5869",
-  "hold5871",
-  "hold5873",
-  "hold5875",
-  "hold5879",
-  "hold5881",
-  "hold5887",
-  "hold5889",
-  "hold5891",
-  "hold5895",
-  "hold5897",
-  "hold5899",
-  "hold5907",
-  "hold5909",
-  "hold5911",
+  "hold5829",
+  "hold5837",
+  "hold5893",
   "hold5915",
-  "hold5917",
-  "hold5925",
-  "hold5927",
-  "hold5933",
-  "hold5941",
-  "hold5943",
-  "hold5945",
-  "hold5962",
-  "hold5970",
-  "hold5972",
-  "hold5974",
-  "hold5980",
-  "hold5982",
-  "hold5984",
-  "hold5986",
-  "hold5988",
-  "hold5990",
+  "hold5921",
+  "hold5924",
+  "hold5936",
+  "hold5948",
+  "hold5960",
+  "hold5968",
   "hold5992",
   "hold5994",
-  "hold6000",
-  "hold6004",
-  "hold6012",
-  "hold6014",
-  "hold6035",
-  "hold6041",
-  "hold6046",
-  "hold6053",
-  "hold6055",
-  "hold6057",
-  "hold6059",
-  "hold6061",
-  "hold6071",
-  "hold6075",
+  "hold6008",
+  "hold6010",
+  "hold6034",
+  "hold6052",
   "hold6085",
-  "hold6089",
-  "hold6090",
-  "hold6098",
-  "hold6099",
-  "hold6101",
-  "hold6103",
+  "hold6091",
   "hold6109",
-  "hold6113",
-  "hold6123",
-  "hold6128",
+  "hold6115",
+  "hold6119",
+  "hold6127",
   "hold6129",
-  "hold6131",
-  "hold6137",
-  "hold6149",
+  "hold6133",
+  "hold6135",
+  "hold6143",
+  "hold6145",
+  "hold6147",
   "hold6151",
-  "hold6154",
-  "hold6155",
-  "hold6158",
-  "hold6160",
-  "hold6162",
+  "hold6153",
+  "hold6157",
+  "hold6163",
   "hold6167",
-  "hold6168",
-  "hold6170",
-  "hold6184",
-  "hold6190",
-  "hold6192",
-  "hold6197",
+  "hold6169",
+  "hold6171",
+  "hold6177",
+  "hold6181",
+  "hold6183",
+  "hold6189",
   "hold6199",
-  "hold6202",
-  "hold6206",
+  "hold6205",
   "hold6207",
-  "hold6209",
-  "hold6211",
-  "hold6212",
-  "hold6213",
-  "hold6216",
-  "hold6218",
   "hold6222",
-  "hold6224",
-  "hold6226",
-  "hold6227",
-  "hold6234",
-  "hold6237",
-  "hold6241",
-  "hold6245",
+  "hold6230",
+  "hold6232",
+  "hold6236",
+  "hold6244",
   "hold6246",
-  "hold6253",
-  "hold6255",
-  "hold6259",
-  "hold6263",
-  "hold6269",
+  "hold6250",
+  "hold6254",
+  "hold6256",
+  "hold6258",
+  "hold6262",
+  "hold6266",
+  "hold6272",
   "hold6274",
-  "hold6277",
-  "hold6278",
-  "hold6279",
-  "hold6280",
-  "hold6284",
-  "hold6288",
-  "hold6294",
-  "hold6298",
-  "hold6299",
-  "hold6304",
-  "hold6308",
+  "hold6282",
+  "hold6286",
+  "hold6292",
+  "hold6295",
+  "hold6303",
+  "hold6306",
+  "hold6309",
   "hold6311",
-  "hold6314",
-  "hold6319",
-  "hold6320",
+  "hold6313",
+  "hold6315",
+  "hold6317",
   "hold6321",
+  "hold6327",
   "hold6331",
-  "hold6337",
-  "hold6338",
+  "hold6335",
+  "hold6336",
   "hold6340",
-  "hold6357",
-  "hold6359",
+  "hold6341",
+  "hold6343",
+  "hold6345",
+  "hold6349",
+  "hold6353",
+  "hold6355",
+  "hold6360",
   "hold6361",
   "hold6363",
-  "hold6366",
-  "hold6369",
-  "hold6370",
-  "hold6372",
-  "hold6373",
-  "hold6379",
+  "hold6367",
+  "hold6375",
+  "hold6377",
   "hold6382",
-  "hold6383",
+  "hold6389",
   "hold6390",
   "hold6392",
-  "hold6395",
-  "hold6397",
+  "hold6396",
   "hold6400",
-  "hold6405",
-  "hold6411",
-  "hold6413",
-  "hold6420",
+  "hold6402",
+  "hold6410",
+  "hold6412",
+  "hold6414",
   "hold6421",
-  "hold6424",
   "hold6425",
-  "hold6445",
+  "hold6426",
+  "hold6428",
+  "hold6429",
+  "hold6431",
+  "hold6433",
+  "hold6434",
+  "hold6435",
+  "hold6436",
+  "hold6438",
+  "hold6440",
+  "hold6442",
+  "hold6444",
   "hold6447",
-  "hold6448",
-  "hold6449",
   "hold6452",
-  "hold6455",
-  "hold6458",
-  "hold6462",
-  "hold6466",
-  "hold6470",
-  "hold6477",
+  "hold6453",
+  "hold6459",
+  "hold6463",
+  "hold6464",
+  "hold6465",
+  "hold6467",
+  "hold6471",
+  "hold6473",
+  "hold6475",
   "hold6482",
-  "hold6493",
-  "hold6494",
-  "hold6497",
+  "hold6485",
+  "hold6486",
+  "hold6487",
+  "hold6488",
+  "hold6490",
+  "hold6492",
   "hold6498",
+  "hold6500",
   "hold6501",
+  "hold6505",
+  "hold6507",
   "hold6512",
-  "hold6513",
+  "hold6515",
   "hold6518",
   "hold6519",
-  "hold6525",
-  "hold6526",
-  "hold6531",
+  "hold6520",
+  "hold6522",
+  "hold6530",
   "hold6534",
-  "hold6535",
-  "hold6536",
-  "hold6542",
+  "hold6537",
   "hold6543",
-  "hold6544",
-  "hold6550",
-  "hold6554",
-  "hold6555",
-  "hold6556",
-  "hold6559",
+  "hold6558",
   "hold6560",
-  "hold6573",
+  "hold6562",
+  "hold6566",
+  "hold6569",
+  "hold6570",
+  "hold6572",
+  "hold6574",
   "hold6575",
-  "hold6580",
+  "hold6578",
   "hold6581",
-  "hold6582",
+  "hold6584",
+  "hold6585",
   "hold6587",
-  "hold6590",
-  "hold6591",
-  "hold6596",
-  "hold6602",
+  "hold6592",
+  "hold6594",
+  "hold6601",
   "hold6603",
   "hold6604",
-  "hold6605",
-  "hold6607",
-  "hold6609",
   "hold6610",
+  "hold6612",
   "hold6616",
-  "hold6617",
-  "hold6622",
   "hold6625",
-  "hold6628",
-  "hold6634",
-  "hold6637",
-  "hold6642",
-  "hold6644",
-  "hold6645",
-  "hold6650",
-  "hold6652",
-  "hold6653",
+  "hold6627",
+  "hold6638",
+  "hold6658",
+  "hold6662",
+  "hold6663",
+  "hold6666",
   "hold6667",
-  "hold6670",
-  "hold6682",
-  "hold6684",
-  "hold6686",
-  "hold6689",
-  "hold6690",
-  "hold6692",
-  "hold6705",
+  "hold6668",
+  "hold6669",
+  "hold6671",
+  "hold6673",
+  "hold6677",
+  "hold6681",
+  "hold6688",
+  "hold6695",
+  "hold6696",
+  "hold6697",
+  "hold6698",
+  "hold6699",
+  "hold6706",
+  "hold6707",
   "hold6709",
-  "hold6718",
+  "hold6710",
+  "hold6713",
+  "hold6715",
+  "hold6721",
   "hold6722",
-  "hold6725",
-  "hold6730",
-  "hold6731",
-  "hold6732",
-  "hold6733",
+  "hold6729",
   "hold6736",
   "hold6739",
-  "hold6741",
   "hold6746",
-  "hold6751",
+  "hold6747",
+  "hold6748",
   "hold6752",
-  "hold6753",
-  "hold6758",
-  "hold6759",
-  "hold6765",
+  "hold6768",
+  "hold6769",
+  "hold6772",
+  "hold6773",
+  "hold6776",
   "hold6779",
-  "hold6786",
+  "hold6785",
   "hold6788",
-  "hold6796",
-  "hold6802",
-  "hold6808",
-  "hold6815",
+  "hold6789",
+  "hold6790",
+  "hold6791",
+  "hold6798",
+  "hold6803",
+  "hold6804",
+  "hold6812",
+  "hold6813",
+  "hold6818",
+  "hold6821",
   "hold6823",
+  "hold6827",
+  "hold6828",
+  "hold6830",
+  "hold6839",
   "hold6840",
-  "hold6860",
-  "hold6861",
-  "hold6862",
-  "hold6869",
-  "hold6873",
-  "hold6875",
-  "hold6889",
-  "hold6890",
-  "hold6892",
-  "hold6893",
-  "hold6900",
-  "hold6901",
-  "hold6908",
-  "hold6909",
-  "hold6915",
-  "hold6921",
-  "hold6934",
-  "hold6938",
-  "hold6944",
-  "hold6954",
-  "hold6960",
-  "hold6973",
-  "hold6981",
-  "hold6993",
-  "hold6995",
+  "hold6853",
+  "hold6858",
+  "hold6859",
+  "hold6864",
+  "hold6867",
+  "hold6870",
+  "hold6872",
+  "hold6878",
+  "hold6880",
+  "hold6883",
+  "hold6903",
+  "hold6904",
+  "hold6916",
+  "hold6918",
+  "hold6926",
+  "hold6927",
+  "hold6928",
+  "hold6930",
+  "hold6945",
+  "hold6949",
+  "hold6962",
+  "hold6964",
+  "hold6967",
+  "hold6977",
+  "hold6978",
+  "hold6983",
+  "hold6984",
+  "hold6987",
+  "hold6992",
   "hold6998",
-  "hold7001",
-  "hold7002",
-  "hold7009",
-  "hold7032",
+  "hold7004",
+  "hold7005",
+  "hold7008",
+  "hold7023",
+  "hold7024",
+  "hold7028",
   "hold7042",
-  "hold7048",
-  "hold7049",
+  "hold7046",
   "hold7050",
-  "hold7051",
-  "hold7052",
   "hold7056",
-  "hold7057",
-  "hold7058",
-  "hold7080",
-  "hold7081",
-  "hold7090",
-  "hold7095",
-  "hold7099",
-  "hold7100",
-  "hold7104",
+  "hold7060",
+  "hold7066",
+  "hold7069",
+  "hold7079",
+  "hold7094",
+  "hold7112",
+  "hold7113",
   "hold7114",
-  "hold7120",
-  "hold7126",
-  "hold7127",
-  "hold7134",
-  "hold7148",
-  "hold7160",
-  "hold7180",
-  "hold7195",
-  "hold7196",
-  "hold7201",
-  "hold7210",
-  "hold7211",
-  "hold7215",
+  "hold7129",
+  "hold7135",
+  "hold7137",
+  "hold7152",
+  "hold7153",
+  "hold7155",
+  "hold7156",
+  "hold7167",
+  "hold7168",
+  "hold7175",
+  "hold7178",
+  "hold7188",
+  "hold7200",
   "hold7217",
-  "hold7219",
+  "hold7221",
   "hold7232",
-  "hold7235",
-  "hold7238",
-  "hold7241",
-  "hold7299",
-  "hold7301",
-  "hold7305",
-  "hold7315",
-  "hold7331",
-  "hold7332",
+  "hold7244",
+  "hold7254",
+  "hold7261",
+  "hold7268",
+  "hold7282",
+  "hold7285",
+  "hold7288",
+  "hold7291",
+  "hold7292",
+  "hold7298",
+  "hold7316",
   "hold7337",
-  "hold7338",
-  "hold7359",
-  "hold7362",
-  "hold7364",
-  "hold7368",
-  "hold7375",
+  "hold7344",
+  "hold7345",
+  "hold7346",
+  "hold7347",
+  "hold7348",
+  "hold7352",
+  "hold7353",
+  "hold7354",
+  "hold7370",
+  "hold7373",
+  "hold7380",
   "hold7383",
+  "hold7386",
   "hold7387",
-  "hold7391",
-  "hold7395",
-  "hold7397",
   "hold7399",
+  "hold7408",
+  "hold7411",
+  "hold7416",
   "hold7417",
-  "hold7426",
-  "hold7431",
-  "hold7435",
-  "hold7436",
-  "hold7447",
-  "hold7449",
-  "hold7450",
-  "hold7459",
-  "hold7460",
-  "hold7461",
-  "hold7465",
-  "hold7469",
-  "hold7473",
-  "hold7481",
+  "hold7422",
+  "hold7433",
+  "hold7446",
+  "hold7464",
+  "hold7479",
+  "hold7480",
+  "hold7483",
+  "hold7488",
   "hold7489",
+  "hold7491",
   "hold7492",
-  "hold7516",
-  "hold7518",
-  "hold7547",
-  "hold7550",
-  "hold7556",
-  "hold7557",
-  "hold7568",
-  "hold7572",
-  "hold7584",
-  "hold7599",
-  "hold7626",
-  "hold7638",
+  "hold7494",
+  "hold7505",
+  "hold7508",
+  "hold7511",
+  "hold7515",
+  "hold7564",
+  "hold7567",
+  "hold7569",
+  "hold7581",
+  "hold7593",
+  "hold7594",
+  "hold7600",
+  "hold7601",
+  "hold7618",
+  "hold7620",
+  "hold7622",
+  "hold7627",
+  "hold7632",
+  "hold7642",
+  "hold7647",
   "hold7650",
-  "hold7652",
-  "hold7675",
-  "hold7685",
-  "hold7689",
-  "hold7694",
-  "hold7702",
-  "hold7711",
-  "hold7712",
-  "hold7716",
+  "hold7655",
+  "hold7657",
+  "hold7660",
+  "hold7677",
+  "hold7686",
+  "hold7695",
+  "hold7698",
+  "hold7699",
+  "hold7706",
+  "hold7708",
+  "hold7709",
+  "hold7718",
   "hold7719",
-  "hold7727",
+  "hold7720",
+  "hold7725",
   "hold7731",
-  "hold7736",
-  "hold7738",
+  "hold7734",
   "hold7742",
-  "hold7745",
   "hold7751",
-  "hold7760",
-  "hold7765",
-  "hold7787",
-  "hold7789",
-  "hold7790",
-  "hold7798",
-  "hold7800",
-  "hold7806",
-  "hold7813",
-  "hold7833",
-  "hold7839",
-  "hold7841",
-  "hold7845",
-  "hold7848",
-  "hold7852",
-  "hold7853",
-  "hold7857",
-  "hold7884",
-  "hold7896",
-  "hold7908",
-  "hold7916",
-  "hold7924",
-  "hold7935",
+  "hold7754",
+  "hold7775",
+  "hold7777",
+  "hold7799",
+  "hold7803",
+  "hold7808",
+  "hold7809",
+  "hold7816",
+  "hold7821",
+  "hold7836",
+  "hold7849",
+  "hold7878",
+  "hold7891",
+  "hold7900",
+  "hold7902",
+  "hold7928",
+  "hold7938",
+  "hold7942",
+  "hold7945",
   "hold7950",
   "hold7955",
   "hold7956",
-  "hold7958",
-  "hold7963",
-  "hold7965",
-  "hold7967",
-  "hold8011",
-  "hold8014",
-  "hold8021",
-  "hold8028",
+  "hold7959",
+  "hold7961",
+  "hold7968",
+  "hold7973",
+  "hold7979",
+  "hold7981",
+  "hold7985",
+  "hold7989",
+  "hold7994",
+  "hold8003",
+  "hold8009",
+  "hold8032",
+  "hold8034",
+  "hold8036",
+  "hold8040",
   "hold8042",
-  "hold8048",
-  "hold8053",
-  "hold8059",
-  "hold8062",
-  "hold8067",
-  "hold8073",
-  "hold8112",
+  "hold8050",
+  "hold8056",
+  "hold8075",
+  "hold8080",
+  "hold8083",
+  "hold8087",
+  "hold8089",
+  "hold8093",
+  "hold8094",
+  "hold8098",
   "hold8123",
-  "hold8124",
-  "hold8139",
-  "hold8154",
-  "hold8176",
-  "hold8180",
-  "hold8191",
-  "hold8194",
-  "hold8220",
-  "hold8224",
-  "hold8230",
-  "hold8245",
-  "hold8256",
-  "hold8263",
-  "hold8266",
-  "hold8272",
-  "hold8295",
-  "hold8313",
-  "hold8325",
-  "hold8332",
-  "hold8362",
-  "hold8367",
-  "hold8369",
+  "hold8135",
+  "hold8148",
+  "hold8158",
+  "hold8166",
+  "hold8175",
+  "hold8184",
+  "hold8189",
+  "hold8190",
+  "hold8192",
+  "hold8198",
+  "hold8200",
+  "hold8201",
+  "hold8242",
+  "hold8246",
+  "hold8252",
+  "hold8259",
+  "hold8270",
+  "hold8277",
+  "hold8281",
+  "hold8287",
+  "hold8290",
+  "hold8294",
+  "hold8298",
+  "hold8334",
+  "hold8344",
+  "hold8345",
+  "hold8358",
   "hold8372",
-  "hold8399",
-  "hold8411",
-  "hold8412",
-  "hold8413",
-  "hold8452",
-  "hold8459",
-  "hold8460",
-  "hold8462",
-  "hold8474",
-  "hold8487",
-  "hold8494",
-  "hold8500",
+  "hold8385",
+  "hold8389",
+  "hold8401",
+  "hold8404",
+  "hold8430",
+  "hold8436",
+  "hold8442",
+  "hold8457",
+  "hold8469",
+  "hold8475",
+  "hold8478",
+  "hold8483",
   "hold8503",
-  "hold8506",
-  "hold8524",
-  "hold8534",
-  "hold8535",
-  "hold8551",
-  "hold8588",
-  "hold8602",
-  "hold8645",
-  "hold8664",
-  "hold8683",
-  "hold8704",
-  "hold8734",
-  "hold8769",
-  "hold8776",
-  "hold8864",
-  "hold8893",
-  "hold8942",
-  "hold9015",
-  "hold9142",
-  "hold9161",
-  "hold9206",
-  "hold9224",
-  "hold9245",
-  "hold9321",
-  "hold9339",
-  "hold9378",
-  "hold9513",
-  "hold9774",
-  "hold9782",
-  "hold9892",
-  "hold11326",
-  "hold11336",
-  "hold11412",
-  "hold11418",
-  "hold11441",
-  "hold11479",
-  "hold11480",
-  "hold11486",
-  "hold11490",
+  "hold8519",
+  "hold8527",
+  "hold8532",
+  "hold8561",
+  "hold8567",
+  "hold8569",
+  "hold8572",
+  "hold8596",
+  "hold8606",
+  "hold8607",
+  "hold8608",
+  "hold8646",
+  "hold8650",
+  "hold8651",
+  "hold8653",
+  "hold8663",
+  "hold8676",
+  "hold8682",
+  "hold8688",
+  "hold8690",
+  "hold8693",
+  "hold8710",
+  "hold8721",
+  "hold8722",
+  "hold8736",
+  "hold8772",
+  "hold8786",
+  "hold8825",
+  "hold8842",
+  "hold8859",
+  "hold8881",
+  "hold8912",
+  "hold8941",
+  "hold8948",
+  "hold9022",
+  "hold9052",
+  "hold9096",
+  "hold9171",
+  "hold9305",
+  "hold9323",
+  "hold9366",
+  "hold9385",
+  "hold9410",
+  "hold9488",
+  "hold9506",
+  "hold9548",
+  "hold9677",
+  "hold9927",
+  "hold9939",
+  "hold10053",
+  "hold11428",
+  "hold11465",
+  "hold11473",
+  "hold11560",
+  "hold11576",
+  "hold11579",
+  "hold11680",
 ]

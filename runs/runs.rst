@@ -117,6 +117,15 @@ B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7
 22    held nets keep their pins when all lie  routed, GDS      +11.5       0           +0.54             0         63,647 cells
       in single gcells; deleted held wires
       checked; three rounds; sign-off
+23    FLOW compare in six bits, SRAM setup    placed           -5.4        -73.1                                   8,089 um2
+      and hold +10%; revision A from the
+      sources
+23    clock tree                              clock tree       +7.3        0           +6.9                        62,332 cells
+23    global route                            global route     +30.1       0           +11.7   0                   63,072 cells
+23    detailed route, extracted               routed           +6.4        0           +3.2              0         63,072 cells
+23    ECO: 2 slew drivers swapped to SLVT     routed           +6.4        0           +3.2              0         63,072 cells
+23    fill, extraction, stream                routed, GDS      +6.4        0           +3.2              0         63,072 cells
+23    revision B ECO                          global route     +31.4       0           +10.7   0                   63,789 cells
 ====  ======================================  ===============  ==========  ==========  ======  ========  ========  ===============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and
@@ -187,6 +196,15 @@ held pin. A held net now keeps its pins when every one is a standard-cell pin in
 the held nets that still lose wires are checked with the router's own rules. Its three rounds
 ended clean, and sign-off passed every check but ``routing``, which found one corner spacing between
 a routed and a held wire that the router does not report. Its slack and hold come from sign-off.
+
+Run 23 rebuilds both revisions from the sources in an empty build folder after two changes: the
+fabric status read compares the flow field in six bits, the same logic at ``FLOWS`` = 16, and the
+SDC files raise the SRAM's setup and hold requirements by 10% (``-cell_check``). Synthesis and
+placement gave run 13's figures. The clock tree's hold repair added 164 cells for the higher SRAM
+hold requirement, and on extracted wires revision A met setup by 6.4 ps and hold by 3.2 ps with only
+two slew drivers swapped at the ECO. Revision B's ECO changed 1,483 cells (2.35%), and its scratch
+route now checks routed against held wires with the router's rules over 40 um tiles after every
+round (Revision B ECO). Its figures are the flow's own until the sign-off rows are added.
 
 Run 14 is revision B on run 13's final database, with every east port at the revised budgets. Its
 first ECO rerouted the changed nets and the pin strip beside group 0's new pins, and its scratch

@@ -10,7 +10,7 @@ The plan is in [Honiton-NoC plan](doc/plan.rst), the ports and registers in [Hon
 
 ## Targets and results
 
-The RTL is frozen as of commit `d83d036`. The revision A column comes from run 13 ([Runs](runs/runs.rst)), which `make signoff` built from a clean checkout of commit `33d73c9` in an empty build folder: the flow from synthesis to GDS, the hand-off views, the whole `signoff run --record` ([Sign-off runs](runs/signoff.rst), figures in [runs/signoff.csv](runs/signoff.csv)) and the project's checks. The mutant and coverage figures come from run 15's sign-off run, on the bench of commit `3e053da`, and the CI-equivalent run (`make test`'s checks) at commit `9bbde5a` gave the same. Run 15, `make signoff` in a clean clone of commit `3e053da` beside the project's folder, rebuilt revision A with the same figures as run 13 at every stage, from placement to the final database (setup +10.5 ps, hold +1.6 ps, 62,930 cells, 426 SLVT), and repeated revision B's ECO exactly. The revision B column comes from run 22 in the project's build folder: `make revision-b` at commit `e369aa6` on run 18's revision A (whose figures equal run 13's), then `make signoff-b`, whose sign-off run failed `routing` on one corner-spacing marker and passed every other check, so its figures are not recorded.
+The RTL is frozen as of commit `d83d036`, with one later fix: the fabric status read of commit `852540c` compares the flow field in six bits, so that the `FLOW` registers read correctly at `FLOWS` = 16 and 32 (the same logic at 16). Both columns below were made before commit `ec3696f`, whose constraints raise the SRAM's setup and hold requirements by 10% as the plan states; before it, only the SRAM's delays were derated, so the hold and setup rows of runs 13 and 22 hold no allowance at the SRAM's inputs (at 10%, run 13's worst hold path, an SRAM read address, would have had about -3.4 ps). Run 23 rebuilds both revisions with those constraints and that RTL: its revision A flow ended at +6.4 ps setup and +3.2 ps hold on extracted wires at commit `ec3696f`, its sign-off run was still going at commit time, and its revision B is in its scratch route ([Runs](runs/runs.rst)). The revision A column comes from run 13 ([Runs](runs/runs.rst)), which `make signoff` built from a clean checkout of commit `33d73c9` in an empty build folder: the flow from synthesis to GDS, the hand-off views, the whole `signoff run --record` ([Sign-off runs](runs/signoff.rst), figures in [runs/signoff.csv](runs/signoff.csv)) and the project's checks. The mutant and coverage figures come from run 15's sign-off run, on the bench of commit `3e053da`, and the CI-equivalent run (`make test`'s checks) at commit `9bbde5a` gave the same. Run 15, `make signoff` in a clean clone of commit `3e053da` beside the project's folder, rebuilt revision A with the same figures as run 13 at every stage, from placement to the final database (setup +10.5 ps, hold +1.6 ps, 62,930 cells, 426 SLVT), and repeated revision B's ECO exactly. The revision B column comes from run 22 in the project's build folder: `make revision-b` at commit `e369aa6` on run 18's revision A (whose figures equal run 13's), then `make signoff-b`, whose sign-off run failed `routing` on one corner-spacing marker and passed every other check, so its figures are not recorded.
 
 | Target | Specification | Revision A (run 13) | Revision B (run 22) | Where |
 |---|---|---|---|---|
@@ -20,7 +20,7 @@ The RTL is frozen as of commit `d83d036`. The revision A column comes from run 1
 | Response latency, zero load | at most 4 cycles | 2 | same RTL | bench `latency` |
 | East budgets outside the block | A: 470 ps; B: 645 ps out, 590 ps in | 470 ps | 645 ps out, 590 ps in, every east port | constraints |
 | Setup at 850 MHz, SS, 5% OCV, 35 ps uncertainty | slack at least 0 | met in both modes, worst +10.5 ps | met in both modes at the revised budgets, worst +11.5 ps (sign-off on run 22); the flow had -38.8 ps on extracted wires before 24 SLVT swaps on the routed database | sign-off `slack` |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | met in both modes, worst +1.6 ps (SRAM read address) | met in both modes, worst +0.54 ps | sign-off `slack` |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | met in both modes, worst +1.6 ps (SRAM read address), with no allowance on the SRAM's hold requirement | met in both modes, worst +0.54 ps, with no allowance on the SRAM's hold requirement | sign-off `slack` |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | met, worst slew 318.7 ps at SS (limit 320) | met; two slew misses (worst 326.9 ps) before the timing ECO | sign-off `electrical` |
 | Port buffers | a buffer or pad at each switching port | every port, 0 meet logic directly | every port | sign-off `electrical`; B: ECO |
 | Size | about 48,000 cells | 55,182 cells at synthesis, 55,516 placed, 62,930 routed (without fill and taps) | 63,647 (717 added) | [Synthesis runs](runs/synthesis.rst) |
@@ -47,6 +47,7 @@ Revision B, the change order, is a script on revision A's final database (`make 
 
 Open:
 
+* Run 23 takes both revisions through the layout again with the corrected SRAM checks and the six-bit `FLOW` compare. Until its sign-off runs pass, revision A's sign-off (run 13) and revision B's figures (run 22) rest on constraints whose SRAM setup and hold requirements carry no allowance.
 * Revision B is not yet routed clean. Runs 16 to 21 are the history of the scratch route ([Revision B ECO](runs/revision_b.rst)). In runs 20 and 21 routed wires crossed held wires without a marker, because the router's connectivity check deletes, from its own view, the wire of a held net whose pins were all detached once a worker marks the net modified (74 recheck markers on `_37541_` after the first pass). Run 22 keeps the pins of held nets whose pins each lie inside one gcell, which rules out the missing access points (DRT-1231) that made the pins come off, and checks the held wires that the router still deletes with the router's own rules (`drt::check_drc`) and the overlap check. Its three rounds ended clean (104 minutes), the splice kept all 51,426 other wires, and sign-off passed every check but `routing`, which found one corner spacing between `_29131_` (held) and `net1451` (routed). The router reported nothing there, and the router's own rule check reports it among 22 such markers between routed and held wires, 21 of which sign-off does not count, so the scratch route cannot yet tell which wire to move. The two nets end on neighbouring pins of one cell, and the miss comes from a 9 nm M2 patch that the router put on `net1451`'s line end, which the project's overlap check does not read since patches are not path shapes. Hold at FF on run 22 is +0.54 ps by sign-off.
 * Release 1.0 has not been made. Run 15 was started as the release run (`make -j2 signoff` in a clean clone in an empty build folder), but `signoff` refuses `--record` together with `--release`, since a release compares its figures with the committed record, so revision A's sign-off run stopped at once. Make ended after 158 minutes, once revision B's ECO beside it had finished, with revision A built to GDS, its hand-off views written and its project checks passed. `make signoff SIGNOFF_FLAGS=--release` then went on in the same folder at commit `b7bd419`, which changes only the Makefile's comment and this README, and redid no stage. Revision A's `--release` sign-off passed there after 3 hours 20 minutes on 3 cores. Its revision B route was stopped then, so revision B has neither a passing `--record` run nor its release run, and the wall time of one whole `make signoff` is still not known.
 * Equivalence: on revision A, `rtl` proves 33,632 of 33,650 compare points. The other 18, bit 6 of each partition size in the fabric's copy of the configuration, rest on 64 random runs of 20,000 cycles. No accepted partition write reaches 64, so these flops read 0 from the first move after a fabric reset, but they have no reset, so the proof cannot take 0 as their start value. The 252 next-state proofs that read them assume that value. `equiv` is a full proof.

@@ -85,7 +85,7 @@ The specification allows 3% of static IR drop for each rail, shared between the 
 their drops add. Sign-off feeds the block over its M7 pins and measures the block's own grid.
 
 =============================  ===================  ===================
-Static drop, worst rail        Revision A (run 13)  Revision B (run 22)
+Static drop, worst rail        Revision A (run 23)  Revision B (run 22)
 =============================  ===================  ===================
 Block grid, M1 to M7           1.92% (13.4 mV)      1.92% (13.4 mV)
 Left for M8, M9 and bumps      1.08% (7.6 mV)       1.08% (7.6 mV)
@@ -126,13 +126,14 @@ report on each final database:
 =============  ============  ============  ============  ============
 Clock          A, SS         A, FF         B, SS         B, FF
 =============  ============  ============  ============  ============
-``clk``        291.1 ps      174.1 ps      294.2 ps      176.0 ps
-``cfg_clk``    230.5 ps      132.1 ps      231.2 ps      132.4 ps
+``clk``        290.8 ps      173.7 ps      294.2 ps      176.0 ps
+``cfg_clk``    232.5 ps      133.2 ps      231.2 ps      132.4 ps
 =============  ============  ============  ============  ============
 
-Revision A's figures come from run 13 and revision B's from run 22, whose database failed sign-off's
-routing check on one corner spacing. Revision B's tree is revision A's, cell for cell, and its
-rerouted clock nets add about 3.1 ps at SS.
+Revision A's figures come from run 23 and revision B's from run 22, whose database failed sign-off's
+routing check on one corner spacing. Run 22 was made on the previous revision A (run 13: 291.1 and
+174.1 ps for ``clk``), whose tree it keeps cell for cell, and its rerouted clock nets add about
+3.1 ps at SS. Revision B will be made again on run 23's revision A.
 
 Pin maps
 --------

@@ -125,6 +125,7 @@ B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7
 23    detailed route, extracted               routed           +6.4        0           +3.2              0         63,072 cells
 23    ECO: 2 slew drivers swapped to SLVT     routed           +6.4        0           +3.2              0         63,072 cells
 23    fill, extraction, stream                routed, GDS      +6.4        0           +3.2              0         63,072 cells
+23    whole sign-off run with ``--record``    SIGNOFF PASS     +6.4        0           +3.2              0         DRC, LVS pass
 23    revision B ECO                          global route     +31.4       0           +10.7   0                   63,789 cells
 ====  ======================================  ===============  ==========  ==========  ======  ========  ========  ===============
 
@@ -204,7 +205,7 @@ placement gave run 13's figures. The clock tree's hold repair added 164 cells fo
 hold requirement, and on extracted wires revision A met setup by 6.4 ps and hold by 3.2 ps with only
 two slew drivers swapped at the ECO. Revision B's ECO changed 1,483 cells (2.35%), and its scratch
 route now checks routed against held wires with the router's rules over 40 um tiles after every
-round (Revision B ECO). Its figures are the flow's own until the sign-off rows are added.
+round (Revision B ECO). Revision A's sign-off run passed with the flow's figures.
 
 Run 14 is revision B on run 13's final database, with every east port at the revised budgets. Its
 first ECO rerouted the changed nets and the pin strip beside group 0's new pins, and its scratch

@@ -4,16 +4,16 @@ honiton_noc,bench_request_latency_cycles,6
 honiton_noc,bench_response_flits_per_cycle,1
 honiton_noc,bench_response_latency_cycles,2
 honiton_noc,bench_stream_flits_per_cycle,1
-honiton_noc,cell_area_um2,9023.18
+honiton_noc,cell_area_um2,9038.07
 honiton_noc,core_area_um2,22937.7
 honiton_noc,die_area_um2,24568.3
 honiton_noc,excepted_endpoints,28202
 honiton_noc,exceptions,19
-honiton_noc,hold_slack_ns,0.001594
+honiton_noc,hold_slack_ns,0.003216
 honiton_noc,max_delays_ns,17.1765
 honiton_noc,period_ns,1.1765
-honiton_noc,power_mw,92.5207
-honiton_noc,setup_slack_ns,0.01052
+honiton_noc,power_mw,92.5228
+honiton_noc,setup_slack_ns,0.006385
 honiton_noc,synth_cells,55182
 honiton_noc,timed_endpoints,55393
-honiton_noc,wire_length_um,488009
+honiton_noc,wire_length_um,488169

@@ -201,3 +201,41 @@ the worst static drop (1.92% on ``VDD``), the worst slew (318.7 ps) and the cloc
 those of run 13, and the notes are the same. The run took 3 hours 20 minutes on 3 cores, of which
 the timing audit of the two modes took about two hours. The project's checks passed on the same
 database.
+
+Run 23
+------
+
+Run 23 rebuilt revision A from synthesis in an empty build folder with two changes: the fabric
+status read compares the flow field in six bits, and the constraints raise the SRAM's setup and
+hold requirements by 10% (``-cell_check``), so that its checks carry the allowance that its delays
+already did. ``make signoff-a`` then wrote the hand-off views and ran ``signoff run
+signoff/honiton_noc.toml --record -j 3`` beside revision B's scratch route. It took 3 h 12 min and
+ended::
+
+    SIGNOFF PASS honiton_noc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``equiv`` and ``rtl`` compare the routed netlist with the fixed RTL. ``rtl`` proves 33,632 of
+33,650 compare points, and the same 18 rest on random runs as before.
+
+========================  ==========================  ==========================
+Figure                    Run 13                      Run 23
+========================  ==========================  ==========================
+setup slack, SS           +10.5 ps                    +6.4 ps
+hold slack, FF            +1.6 ps (no allowance)      +3.2 ps
+slew, worst at SS         318.7 ps                    306.7 ps (limit 320)
+clock slew at TT          25.4 ps                     25.5 ps
+clock skew                48.7 ps                     50.8 ps
+static drop, VDD          1.92%                       1.92%
+power, ``workload``       92.5 mW                     92.5 mW
+wire length               488,009 um                  488,169 um
+cell area                 9,023.2 um2                 9,038.1 um2
+========================  ==========================  ==========================
+
+The worst setup path runs from a token entry of ``g_satellite[2]`` to ``bb_link_flit[641]``, and
+the worst hold path from ``bb_link_flit[250]`` into ``wdata_in[58]`` of ``g_backbone[0]``'s link 1
+high SRAM at FF. Run 13's worst hold path, an SRAM read address at +1.6 ps, would have read about
+-3.4 ps with the 10% allowance. The clock tree's hold repair now sees it and added 164 cells.
+Mutants (30 of 30, 18 of 20 in control logic, the same two survivors), coverage (99.2% of lines,
+98.2% of branches) and the notes are as in run 13. ``record`` wrote the run's 18 figures to
+``signoff.csv``. The project's checks passed on the same database.
+

@@ -4,7 +4,7 @@ Honiton-NoC is the quality-of-service network for one LPDDR5X channel. It carrie
 
 ![Unit map of revision A](doc/layout.png)
 
-*Final database of run 13 (revision A): standard cells coloured by unit, the twelve SRAMs with a bar on their pin edge, and the west pins by group, west on the left. Drawn by `scripts/unit_picture.py`; the routed GDS of the same run is in [runs/](runs/routed_revision_a.png).*
+*Final database of run 23 (revision A): standard cells coloured by unit, the twelve SRAMs with a bar on their pin edge, and the west pins by group, west on the left. Drawn by `scripts/unit_picture.py`; the routed GDS of the same run is in [runs/](runs/routed_revision_a.png).*
 
 The plan is in [Honiton-NoC plan](doc/plan.rst), the ports and registers in [Honiton-NoC interface](doc/interface.rst), the review of the plan in [Honiton-NoC design review](doc/design_review.rst), the hand-off in [Honiton-NoC integration notes](doc/integration.rst), and the run records in [runs/](runs/), starting with [Runs](runs/runs.rst).
 

@@ -85,16 +85,16 @@ The specification allows 3% of static IR drop for each rail, shared between the 
 their drops add. Sign-off feeds the block over its M7 pins and measures the block's own grid.
 
 =============================  ===================  ===================
-Static drop, worst rail        Revision A (run 23)  Revision B (run 22)
+Static drop, worst rail        Revision A (run 23)  Revision B (run 23)
 =============================  ===================  ===================
 Block grid, M1 to M7           1.92% (13.4 mV)      1.92% (13.4 mV)
 Left for M8, M9 and bumps      1.08% (7.6 mV)       1.08% (7.6 mV)
 =============================  ===================  ===================
 
 The figures are estimates, since the SRAMs' currents come from their typical view. Revision B keeps
-the grid and adds 717 cells to its load. Its figure comes from the sign-off run on run 22's
-database, which failed its routing check on one corner spacing, so it will be measured again on
-the database that passes.
+the grid and adds 717 cells to its load. Its figure comes from the sign-off run on run 23's
+revision B, which failed its routing, LVS and slew checks, so it will be measured again on the
+database that passes.
 
 Port buffers and resets
 -----------------------
@@ -126,14 +126,13 @@ report on each final database:
 =============  ============  ============  ============  ============
 Clock          A, SS         A, FF         B, SS         B, FF
 =============  ============  ============  ============  ============
-``clk``        290.8 ps      173.7 ps      294.2 ps      176.0 ps
-``cfg_clk``    232.5 ps      133.2 ps      231.2 ps      132.4 ps
+``clk``        290.8 ps      173.7 ps      293.2 ps      174.8 ps
+``cfg_clk``    232.5 ps      133.2 ps      233.3 ps      133.8 ps
 =============  ============  ============  ============  ============
 
-Revision A's figures come from run 23 and revision B's from run 22, whose database failed sign-off's
-routing check on one corner spacing. Run 22 was made on the previous revision A (run 13: 291.1 and
-174.1 ps for ``clk``), whose tree it keeps cell for cell, and its rerouted clock nets add about
-3.1 ps at SS. Revision B will be made again on run 23's revision A.
+Both columns come from run 23. Revision B keeps revision A's tree cell for cell, and its rerouted
+clock nets add about 2.4 ps at SS. Revision B's database failed sign-off's routing, LVS and slew
+checks, so its figures will be measured again on the database that passes.
 
 Pin maps
 --------

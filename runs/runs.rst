@@ -127,6 +127,11 @@ B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7
 23    fill, extraction, stream                routed, GDS      +6.4        0           +3.2              0         63,072 cells
 23    whole sign-off run with ``--record``    SIGNOFF PASS     +6.4        0           +3.2              0         DRC, LVS pass
 23    revision B ECO                          global route     +31.4       0           +10.7   0                   63,789 cells
+23    revision B scratch route, six rounds    routed, GDS      +7.2        0           +2.3              12        63,789 cells
+      with the tile check, splice, timing
+      ECO (16 SLVT swaps), finish
+23    revision B sign-off, ``--record``       SIGNOFF FAIL     +5.5        0           +2.3              6 shorts  routing, LVS,
+                                                                                                                   slew fail
 ====  ======================================  ===============  ==========  ==========  ======  ========  ========  ===============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and
@@ -205,7 +210,10 @@ placement gave run 13's figures. The clock tree's hold repair added 164 cells fo
 hold requirement, and on extracted wires revision A met setup by 6.4 ps and hold by 3.2 ps with only
 two slew drivers swapped at the ECO. Revision B's ECO changed 1,483 cells (2.35%), and its scratch
 route now checks routed against held wires with the router's rules over 40 um tiles after every
-round (Revision B ECO). Revision A's sign-off run passed with the flow's figures.
+round (Revision B ECO). Revision A's sign-off run passed with the flow's figures. Revision B's six
+rounds took 6 h 14 min and every router ended at 0 markers, but the last round, which rips up
+nothing, left 12 shorts against held wires, so its sign-off run failed routing and LVS on 6
+shorts, and electrical on one output's repeater that drives 186.8 um of wire (328.2 ps of slew).
 
 Run 14 is revision B on run 13's final database, with every east port at the revised budgets. Its
 first ECO rerouted the changed nets and the pin strip beside group 0's new pins, and its scratch

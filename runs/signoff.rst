@@ -239,3 +239,36 @@ Mutants (30 of 30, 18 of 20 in control logic, the same two survivors), coverage 
 98.2% of branches) and the notes are as in run 13. ``record`` wrote the run's 18 figures to
 ``signoff.csv``. The project's checks passed on the same database.
 
+
+Run 23, revision B
+------------------
+
+``make signoff-b`` on run 23's revision B ran ``signoff run signoff/honiton_noc_rev_b.toml
+--record -j 12`` (1 h 14 min) and the project's checks on the same database. Sign-off ended::
+
+    SIGNOFF FAIL honiton_noc_rev_b (not signed off): 26 passed; failed: routing, lvs, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+``routing`` found 8 short markers on M2 to M5 and the trace 6 shorts, between routed and held
+wires, which the scratch route's last round had found and did not act on; ``lvs`` found them as
+two shorted groups; ``electrical`` found ``output2745/A`` at 328.2 ps of slew in both modes
+(limit 320 ps), at the end of 186.8 um of wire from one repeater (Revision B ECO). Each stands
+in ``signoff/pending``, and run 22's corner-spacing row, under which nothing failed, is removed.
+Since the run failed, the figures that ``record`` wrote were not committed.
+
+==============================  ==========================================
+Figure                          Run 23, revision B
+==============================  ==========================================
+setup slack, SS                 +5.5 ps (``rsp0_ready`` in), shift +398.4 ps
+hold slack, FF                  +2.3 ps (an SRAM write address)
+slew, worst at SS               328.2 ps (limit 320): fails
+clock skew, port registers      52.2 ps; port registers within 30.4 ps
+static drop, VDD                1.92%
+power, ``workload``             93.2 mW
+cells added, resized, moved     717, 124, 732 (``frozen`` passes)
+``equiv``, ``rtl``              proved; 33,632 of 33,650 points proved
+==============================  ==========================================
+
+The project's checks passed on revision B's database: reset, scan shift through all 16 chains,
+SLVT share (555 of 64,569 cells, 0.86%), utilization (52.03%), the clock report (every port
+register within the bound) and the frozen compare (supply wiring, the 1,696 other pins, group 0's
+order, the SRAMs, the outline, and 1,496 of 63,072 standard cells changed, 2.37%).

@@ -10,49 +10,49 @@ The plan is in [Honiton-NoC plan](doc/plan.rst), the ports and registers in [Hon
 
 ## Targets and results
 
-The RTL is frozen as of commit `d83d036`, with one later fix: the fabric status read of commit `852540c` compares the flow field in six bits, so that the `FLOW` registers read correctly at `FLOWS` = 32 (the same logic at 16). The constraints of commit `ec3696f` raise the SRAM's setup and hold requirements by 10%, as they derate its delays. The revision A column comes from run 23 ([Runs](runs/runs.rst)), which `make` built from synthesis to GDS in an empty build folder on the RTL, constraints and flow of commit `ec3696f`, followed by `make signoff-a`: the hand-off views, the whole `signoff run --record` ([Sign-off runs](runs/signoff.rst), figures in [runs/signoff.csv](runs/signoff.csv)) and the project's checks. The revision B column comes from run 22: `make revision-b` at commit `e369aa6` on the previous revision A (run 13, whose sign-off passed under constraints that gave the SRAM's inputs no allowance), then `make signoff-b`, whose sign-off run failed `routing` on one corner-spacing marker and passed every other check, so its figures are not recorded. Its hold and setup rows carry no allowance at the SRAM's inputs (at 10%, run 13's worst hold path, an SRAM read address at +1.6 ps, would have had about -3.4 ps). Revision B on run 23's revision A is in its scratch route ([Revision B ECO](runs/revision_b.rst)).
+The RTL is frozen as of commit `d83d036`, with one later fix: the fabric status read of commit `852540c` compares the flow field in six bits, so that the `FLOW` registers read correctly at `FLOWS` = 32 (the same logic at 16). The constraints of commit `ec3696f` raise the SRAM's setup and hold requirements by 10%, as they derate its delays. The revision A column comes from run 23 ([Runs](runs/runs.rst)), which `make` built from synthesis to GDS in an empty build folder on the RTL, constraints and flow of commit `ec3696f`, followed by `make signoff-a`: the hand-off views, the whole `signoff run --record` ([Sign-off runs](runs/signoff.rst), figures in [runs/signoff.csv](runs/signoff.csv)) and the project's checks. The revision B column comes from run 23 too: `make revision-b` on run 23's revision A with the scripts of commit `c7e6f06`, then `make signoff-b`, whose `signoff run --record` failed `routing`, `lvs` and `electrical` and passed the other 26 checks, so its figures are not recorded in runs/signoff.csv ([Revision B ECO](runs/revision_b.rst)).
 
-| Target | Specification | Revision A (run 23) | Revision B (run 22) | Where |
+| Target | Specification | Revision A (run 23) | Revision B (run 23) | Where |
 |---|---|---|---|---|
 | Request throughput | at least 0.99 flit per cycle | 1.00 | same RTL | bench `workload`, `stream9` |
 | Response throughput | at least 0.99 flit per cycle | 1.00 | same RTL | bench `workload` |
 | Request latency, zero load | at most 7 cycles | 6 | same RTL | bench `latency` |
 | Response latency, zero load | at most 4 cycles | 2 | same RTL | bench `latency` |
 | East budgets outside the block | A: 470 ps; B: 645 ps out, 590 ps in | 470 ps | 645 ps out, 590 ps in, every east port | constraints |
-| Setup at 850 MHz, SS, 5% OCV, 35 ps uncertainty | slack at least 0 | met in both modes, worst +6.4 ps | met in both modes at the revised budgets, worst +11.5 ps (sign-off on run 22); the flow had -38.8 ps on extracted wires before 24 SLVT swaps on the routed database | sign-off `slack` |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | met in both modes, worst +3.2 ps (SRAM write data), with the SRAM's hold requirement raised by 10% | met in both modes, worst +0.54 ps, with no allowance on the SRAM's hold requirement | sign-off `slack` |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met, worst slew 306.7 ps at SS (limit 320) | met; two slew misses (worst 326.9 ps) before the timing ECO | sign-off `electrical` |
+| Setup at 850 MHz, SS, 5% OCV, 35 ps uncertainty | slack at least 0 | met in both modes, worst +6.4 ps | met in both modes at the revised budgets, worst +5.5 ps (`rsp0_ready` in); the flow had -0.7 ps on extracted wires before 16 SLVT swaps on the routed database | sign-off `slack` |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | met in both modes, worst +3.2 ps (SRAM write data), with the SRAM's hold requirement raised by 10% | met in both modes, worst +2.3 ps (SRAM write address), with the SRAM's hold requirement raised by 10% | sign-off `slack` |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met, worst slew 306.7 ps at SS (limit 320) | **slew missed** on one pin: `output2745/A` 328.2 ps, a repeater driving 186.8 um of wire; capacitance met | sign-off `electrical` |
 | Port buffers | a buffer or pad at each switching port | every port, 0 meet logic directly | every port | sign-off `electrical`; B: ECO |
-| Size | about 48,000 cells | 55,182 cells at synthesis, 55,516 placed, 63,072 routed (without fill and taps) | 63,647 (717 added to run 13's 62,930) | [Synthesis runs](runs/synthesis.rst) |
-| Changed cells | B: at most 4% added, resized or moved | (none) | 1,481 of 62,930 (2.35%): 717 added, 109 resized, 715 moved, none removed | `make frozen-compare` |
+| Size | about 48,000 cells | 55,182 cells at synthesis, 55,516 placed, 63,072 routed (without fill and taps) | 63,789 (717 added to run 23's 63,072) | [Synthesis runs](runs/synthesis.rst) |
+| Changed cells | B: at most 4% added, resized or moved | (none) | 1,496 of 63,072 (2.37%): 717 added, 124 resized, 732 moved, none removed | `make frozen-compare` |
 | Outline, frozen | 1.5:1, west and east long, die at most 24,570 um2 | die 127.98 x 191.97 um (24,568.3 um2), core 123.66 x 185.49 um | unchanged; supply wiring, the other 1,696 pins and the SRAMs as revision A's | [Floorplan derivation](runs/floorplan.rst) |
-| Utilization | 46% at the start | 45.83% at floorplan, 51.65% routed | 51.96% routed | `make utilization` |
-| SLVT share | at most 35% of cells | 0.69% (442 of 63,852 cells) | 0.81% (522 of 64,427 cells) | `make slvt-share`; B: finish report |
-| Clock | arrival at port registers near the mean | `clk` mean 290.8 ps at SS, skew 50.8 ps; every port register within the bound of 58.8 ps; clock slew 25.5 ps at TT (bound 60 ps) | tree cells unchanged; `clk` mean 294.2 ps at SS, skew 48.5 ps, port registers within 25.5 ps of the mean | `make clock-report`, sign-off `clocks` |
+| Utilization | 46% at the start | 45.83% at floorplan, 51.65% routed | 52.03% routed | `make utilization` |
+| SLVT share | at most 35% of cells | 0.69% (442 of 63,852 cells) | 0.86% (555 of 64,569 cells) | `make slvt-share` |
+| Clock | arrival at port registers near the mean | `clk` mean 290.8 ps at SS, skew 50.8 ps; every port register within the bound of 58.8 ps; clock slew 25.5 ps at TT (bound 60 ps) | tree cells unchanged; `clk` mean 293.2 ps at SS, skew 52.2 ps; every port register within the bound of 58.8 ps; clock slew 25.5 ps | `make clock-report`, sign-off `clocks` |
 | Scan | full scan, 16 chains, per domain | 15 chains of 656 or 657 on `clk`, one of 556 on `cfg_clk`; shift passes on the routed netlist | 16 chains unchanged; shift passes on the routed netlist | `make scan-shift` |
 | Static IR drop | at most 3% per rail | 1.92% worst, on `VDD` (estimate: typical SRAM view) | 1.92% worst, on `VDD` (estimate) | sign-off `ir` |
 | Power | (none) | 92.5 mW on the `workload` run (estimate: typical SRAM view) | 93.2 mW on the `workload` run (estimate) | sign-off `power` |
-| Routing, DRC, LVS | clean | router 0 markers; sign-off routing, LVS (metal traced to pins, no device extraction on ASAP7) and DRC (52 of 260 windows drawn, stock-block rules not judged) pass | router 0 markers; DRC (52 of 260 windows drawn) and LVS pass; **routing fails** on one corner spacing on M2 between a routed and a held wire, which the router did not report | sign-off |
-| Equivalence | proved equal to the RTL | `equiv` proved; `rtl` 33,632 of 33,650 points proved, 18 on random runs | `equiv` proved; `rtl` 33,632 of 33,650 points proved, the same 18 on random runs (RTL before `852540c`) | sign-off `equiv`, `rtl` |
+| Routing, DRC, LVS | clean | router 0 markers; sign-off routing, LVS (metal traced to pins, no device extraction on ASAP7) and DRC (52 of 260 windows drawn, stock-block rules not judged) pass | router 0 markers in every round; DRC (52 of 260 windows drawn) passes; **routing and LVS fail** on 6 shorts between routed and held wires that the scratch route's last round found and did not act on | sign-off |
+| Equivalence | proved equal to the RTL | `equiv` proved; `rtl` 33,632 of 33,650 points proved, 18 on random runs | `equiv` proved; `rtl` 33,632 of 33,650 points proved against the fixed RTL, the same 18 on random runs | sign-off `equiv`, `rtl` |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | same RTL | `make test` |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | same RTL | `make test` |
 
 ## Status
 
-Revision A is **signed off**: the whole `signoff run --record` on run 23 ended `SIGNOFF PASS honiton_noc: 28 passed` with an empty pending list, `equiv` and `rtl` against the fixed RTL among them, and the project's checks pass on the same database ([Sign-off runs](runs/signoff.rst)). `frozen`, `antenna`, `rebuilt`, `levels` and `faults` had nothing to judge. Its release run has not been made; run 15's release run passed on run 13, under the earlier constraints. Revision B is **not signed off**: run 22's database passed 28 of sign-off's checks, timing at the revised budgets, LVS, IR drop, DRC, `frozen`, `equiv` and `rtl` among them, and the project's checks, but `routing` found one corner-spacing miss on M2 between a routed and a held wire, which stands in `signoff/pending` ([Revision B ECO](runs/revision_b.rst)).
+Revision A is **signed off**: the whole `signoff run --record` on run 23 ended `SIGNOFF PASS honiton_noc: 28 passed` with an empty pending list, `equiv` and `rtl` against the fixed RTL among them, and the project's checks pass on the same database ([Sign-off runs](runs/signoff.rst)). `frozen`, `antenna`, `rebuilt`, `levels` and `faults` had nothing to judge. Its release run has not been made; run 15's release run passed on run 13, under the earlier constraints. Revision B is **not signed off**: on run 23's database, sign-off passed 26 checks, timing at the revised budgets with the SRAM allowance, IR drop, DRC, `frozen`, `equiv` and `rtl` against the fixed RTL among them, and the project's checks pass (the frozen compare, scan shift, reset, SLVT share, utilization, clock report), but `routing` and `lvs` fail on 6 shorts between routed and held wires and `electrical` on one pin's slew. Each miss stands in `signoff/pending` with its figure and cause ([Revision B ECO](runs/revision_b.rst)).
 
 Closed: the specification, the review table, the Murphi models of the token protocol, the full RTL at `FLOWS` = 16 (frozen), the testbench with twelve runs and its reference model, mutants and coverage (both in CI), the constraints for both modes and both revisions, and the flow from the sources to a routed database, GDS and hand-off views with its checks. Run 13 puts a buffer at every port, which this version of `signoff` checks, and was the first run of `make signoff` as one command from a clean checkout ([Placement runs](runs/placement.rst), [Clock tree runs](runs/clock_tree.rst), [Routing runs](runs/routing.rst)).
 
-Revision B, the change order, is a script on revision A's final database (`make revision-b`). It moves group 0's 656 pins to the north third with their port cells, puts a `BUFx4f` repeater on each long wire (an input's 20 um east of its port cell, out of the port band), repairs on global-route parasitics, and reroutes the changed nets together with every other net in the north third's port band or with wiring over a changed cell, 2.32% of the standard cells changed at that point (run 20). Its global route has no overflow and meets setup (+30.4 ps worst, +41.1 ps on group 0's ports, +31.8 ps on the east ports) and hold (+11.3 ps) at the revised budgets, with every east input at 590 ps and every east output at 645 ps. The detailed route runs in a scratch session that holds every other net as fixed regular wiring, so that their wires cannot change, in rounds of at most 16 passes, and the routed nets' wires are then copied back. A held net keeps its pins when each lies inside one gcell, since the router's connectivity check deletes the wire of a net without connected pins from its own view, and the held wires it still deletes are checked again with the router's rules after each round. A timing ECO of threshold-voltage swaps on extracted wires follows ([Revision B ECO](runs/revision_b.rst)). Its own sign-off configuration (`signoff/honiton_noc_rev_b.toml`) has the east limits and a `[frozen]` table against revision A's final database, and `scripts/frozen_compare.py` holds the supply wiring, every other pin and group 0's bit order.
+Revision B, the change order, is a script on revision A's final database (`make revision-b`). It moves group 0's 656 pins to the north third with their port cells, puts a `BUFx4f` repeater on each long wire (an input's 20 um east of its port cell, out of the port band), repairs on global-route parasitics, and reroutes the changed nets together with every other net in the north third's port band or with wiring over a changed cell, 2.35% of the standard cells changed at that point (run 23). Its global route has no overflow and meets setup (+31.4 ps worst, +43.3 ps on group 0's ports, +34.2 ps on the east ports) and hold (+10.7 ps) at the revised budgets, with every east input at 590 ps and every east output at 645 ps. The detailed route runs in a scratch session that holds every other net as fixed regular wiring, so that their wires cannot change, in at most six rounds of at most 16 passes each, and the routed nets' wires are then copied back. A held net keeps its pins when each lies inside one gcell, since the router's connectivity check deletes the wire of a net without connected pins from its own view, and the held wires it still deletes are checked again with the router's rules after each round. A timing ECO of threshold-voltage swaps on extracted wires follows ([Revision B ECO](runs/revision_b.rst)). Its own sign-off configuration (`signoff/honiton_noc_rev_b.toml`) has the east limits and a `[frozen]` table against revision A's final database, and `scripts/frozen_compare.py` holds the supply wiring, every other pin and group 0's bit order.
 
 Open:
 
-* Revision B has not been made again on run 23's revision A with the corrected SRAM checks. Its scratch route's first two rounds ended with no router marker, but the new check of routed against held wires with the router's rules found 247 and then 139 markers, and ripping every routed net within a micron of each sent 2,165 and 1,181 nets into the next round, so the rounds do not converge as run 22's did. Its figures above are run 22's, with no allowance at the SRAM's inputs, on the RTL before `852540c`.
-* Revision B is not yet routed clean. Runs 16 to 21 are the history of the scratch route ([Revision B ECO](runs/revision_b.rst)). In runs 20 and 21 routed wires crossed held wires without a marker, because the router's connectivity check deletes, from its own view, the wire of a held net whose pins were all detached once a worker marks the net modified (74 recheck markers on `_37541_` after the first pass). Run 22 keeps the pins of held nets whose pins each lie inside one gcell, which rules out the missing access points (DRT-1231) that made the pins come off, and checks the held wires that the router still deletes with the router's own rules (`drt::check_drc`) and the overlap check. Its three rounds ended clean (104 minutes), the splice kept all 51,426 other wires, and sign-off passed every check but `routing`, which found one corner spacing between `_29131_` (held) and `net1451` (routed). The router reported nothing there, and the router's own rule check reports it among 22 such markers between routed and held wires, 21 of which sign-off does not count, so the scratch route cannot yet tell which wire to move. The two nets end on neighbouring pins of one cell, and the miss comes from a 9 nm M2 patch that the router put on `net1451`'s line end, which the project's overlap check does not read since patches are not path shapes. Hold at FF on run 22 is +0.54 ps by sign-off.
+* Revision B is not routed clean. Its scratch route ran six rounds on run 23's revision A (6 h 14 min); every round's router ended at 0 markers, and the check of routed against held wires with the router's rules over 40 um tiles found 247, 139, 92, 37, 84 and 12 markers between routed and held wires. The last round rips up nothing, so its 12 markers, all shorts beside the held wire of `revision_b_repeater_1_net` that the router's connectivity check had deleted and on `net6632`, reached the database, and sign-off's `routing` and `lvs` found them as 6 shorts. The tile check also keeps the false markers that a bare `drt::check_drc` reports at its tiles' edges, which sign-off leaves out, so the rounds chase markers that do not count, and a round costs about 50 minutes however few nets it routes, since the router's first two passes visit the whole die. Run 22's corner spacing on M2 (held `_29131_`, routed `net1451`) is gone. Runs 16 to 22 are the history of the scratch route ([Revision B ECO](runs/revision_b.rst)).
+* Revision B misses the slew limit on one pin: `output2745/A`, group 0's port buffer for `rsp0_flit[32]`, at 328.2 ps at SS (limit 320 ps). The ECO places an output's repeater beside the output's driver, here at y = 55 um, and it drives 186.8 um of wire to the port cell at y = 180 um; global route estimated no miss, and the timing ECO's threshold-voltage swap cannot reach 320 ps. An output's repeater must stand mid-span, or a long wire take two, which reruns the ECO.
 * Release 1.0 has not been made. Run 15 was started as the release run (`make -j2 signoff` in a clean clone in an empty build folder), but `signoff` refuses `--record` together with `--release`, since a release compares its figures with the committed record, so revision A's sign-off run stopped at once. Make ended after 158 minutes, once revision B's ECO beside it had finished, with revision A built to GDS, its hand-off views written and its project checks passed. `make signoff SIGNOFF_FLAGS=--release` then went on in the same folder at commit `b7bd419`, which changes only the Makefile's comment and this README, and redid no stage. Revision A's `--release` sign-off passed there after 3 hours 20 minutes on 3 cores. Its revision B route was stopped then, so revision B has neither a passing `--record` run nor its release run, and the wall time of one whole `make signoff` is still not known.
 * Equivalence: on revision A, `rtl` proves 33,632 of 33,650 compare points. The other 18, bit 6 of each partition size in the fabric's copy of the configuration, rest on 64 random runs of 20,000 cycles. No accepted partition write reaches 64, so these flops read 0 from the first move after a fabric reset, but they have no reset, so the proof cannot take 0 as their start value. The 252 next-state proofs that read them assume that value. `equiv` is a full proof.
 * The timing ECO of revision A only swaps threshold voltages. The 934,810 router markers of run 11's resizing ECO were traced to extraction, which rewrites every wire in the session's database, so an ECO that routes must write its database from a session that never extracted ([Routing runs](runs/routing.rst)).
-* Hold at FF is thin in revision A: the worst path, an SRAM write data input, has +3.2 ps at FF on extracted wires after a 12 ps margin at global route.
+* Hold at FF is thin: revision A's worst path, an SRAM write data input, has +3.2 ps at FF on extracted wires after a 12 ps margin at global route, and revision B's, an SRAM write address, +2.3 ps.
 * Two mutants survive in control logic (regs line 202, backbone line 343), both out of reach, and the line 451 mutant survives for flow 15 of S1 and S2, where no check that the interface supports was found. The line 202 mutant needs a clock ratio below four to one, shown with a late-synchronizer mode of the bench (`make late-sync`), in which `drain` misses on the bench's own schedule ([Verification runs](runs/verification.rst)).
 
 The block is one level, so flat timing across a hierarchy does not apply. The SRAM model `fakeregfile_64x64` has a typical timing view only, so every figure that rests on it (the SRAM paths, power and IR drop) is an estimate.

@@ -380,6 +380,8 @@ proc add_buffer {master name net loads x y} {
   return $inst
 }
 
+set span_limit [expr {round(100.0 * $dbu)}]
+set midway 0
 set port_buffers_added 0
 set cells_moved 0
 set index 0
@@ -426,7 +428,14 @@ foreach name $group {
         lappend loads $iterm
       }
     }
-    add_buffer $repeater_master revision_b_repeater_$index $far $loads [expr {$x + $repeater_offset}] $y
+    set repeater [add_buffer $repeater_master revision_b_repeater_$index $far $loads [expr {$x + $repeater_offset}] $y]
+    set end_x 0
+    set end_y 0
+    foreach load $loads {
+      lassign [[$load getInst] getLocation] load_x load_y
+      set end_x [expr {$end_x + $load_x / double([llength $loads])}]
+      set end_y [expr {$end_y + $load_y / double([llength $loads])}]
+    }
   } else {
     set far [[$cell findITerm A] getNet]
     set driver NULL
@@ -439,11 +448,29 @@ foreach name $group {
       error "revision_b: no driver on [$far getName]"
     }
     lassign [$driver getLocation] driver_x driver_y
-    add_buffer $repeater_master revision_b_repeater_$index $far [list [$cell findITerm A]] $driver_x $driver_y
+    set repeater [add_buffer $repeater_master revision_b_repeater_$index $far [list [$cell findITerm A]] $driver_x $driver_y]
+    set end_x $x
+    set end_y $y
+  }
+
+  # A second repeater halfway along a span longer than the limit. One BUFx4f on the whole span left
+  # 328 ps on 187 um of routed wire to a port cell, and its neighbours stood at 290 to 313 ps.
+  lassign [$repeater getLocation] start_x start_y
+  if {abs($end_x - $start_x) + abs($end_y - $start_y) > $span_limit} {
+    set span [[$repeater findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$span getITerms] {
+      if {[$iterm getInst] ne $repeater} {
+        lappend loads $iterm
+      }
+    }
+    add_buffer $repeater_master revision_b_midway_$index $span $loads \
+      [expr {round(($start_x + $end_x) / 2.0)}] [expr {round(($start_y + $end_y) / 2.0)}]
+    incr midway
   }
 }
 global_connect
-note "port cells: $cells_moved moved to their pins, $port_buffers_added port buffers added, $index repeaters"
+note "port cells: $cells_moved moved to their pins, $port_buffers_added port buffers added, $index repeaters, $midway halfway"
 
 legalize $cells_before
 set dirty [changed_nets $cells_before $nets_before]

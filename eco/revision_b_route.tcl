@@ -1,8 +1,8 @@
-# Revision B from its incremental global route: the changed nets out for routing, then fill,
-# extraction and timing once their wires are back
+# Revision B from its incremental global route: the detailed route, then fill, extraction, timing
+# and the GDS
 source flow/config.tcl
-set step [expr {[info exists ::env(REVISION_B_STEP)] ? $::env(REVISION_B_STEP) : "export"}]
-set stage_input $flow_dir/[dict get {export revision_b finish revision_b_route} $step].odb
+set step [expr {[info exists ::env(REVISION_B_STEP)] ? $::env(REVISION_B_STEP) : "route"}]
+set stage_input $flow_dir/[dict get {route revision_b finish revision_b_route} $step].odb
 set ::clock_tree_built 1
 set started [clock seconds]
 
@@ -22,44 +22,41 @@ proc note {line} {
   puts "revision_b_route: $line"
 }
 
-if {$step eq "export"} {
-  # Supplies of the new cells, then the nets to route: every net of two or more pins without a wire
+if {$step eq "route"} {
+  # Every signal net is routed again from the ECO's guides, revision A's nets among them. Only the
+  # placement and the clock tree cells are frozen, and a route of the whole block repeats revision A's
+  # route, which ends without markers. Wires kept from revision A left markers at the new cells and
+  # pins in every partial route tried (runs/revision_b.rst).
   global_connect
-  set changed {}
+  set cleared 0
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
-        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      dict set changed [$net getName] 1
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
   }
-  set channel [open $flow_dir/revision_b_changed_nets.txt w]
-  puts $channel [join [dict keys $changed] \n]
-  close $channel
+  note "route: $cleared wires of revision A cleared"
 
-  # Guides of those nets alone, from the incremental global route
-  write_guides $flow_dir/revision_b_all.guide
-  set input [open $flow_dir/revision_b_all.guide]
-  set output [open $flow_dir/revision_b_changed.guide w]
-  set keep 0
-  set guided 0
-  foreach line [split [read $input] \n] {
-    if {$line ne "" && ![string match {[(0-9)]*} $line]} {
-      set keep [dict exists $changed $line]
-      incr guided $keep
-    }
-    if {$keep} {
-      puts $output $line
-    }
+  file delete $reports/revision_b_route_drc.rpt
+  detailed_route -output_drc $reports/revision_b_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+  set markers 0
+  if {[file exists $reports/revision_b_route_drc.rpt]} {
+    set channel [open $reports/revision_b_route_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
   }
-  close $input
-  close $output
-  file delete $flow_dir/revision_b_all.guide
-  if {$guided != [dict size $changed]} {
-    error "revision_b_route: [dict size $changed] nets to route, $guided with guides"
-  }
-  note "export: [dict size $changed] nets to route, each with its guides"
-  write_def $flow_dir/revision_b_held.def
+  note "route: router markers $markers"
+  check_antennas -report_file $reports/revision_b_route_antennas.rpt
+  global_connect
+  note [format "run time %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
   close $summary
+
+  # A routed database with markers is kept under another name for the diagnosis, never as the stage
+  if {$markers} {
+    write_db $flow_dir/revision_b_route_markers.odb
+    error "revision_b_route: $markers router markers, see $reports/revision_b_route_drc.rpt"
+  }
+  write_db $flow_dir/revision_b_route.odb
   exit
 }
 

@@ -29,7 +29,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.inputs | $(FLOW_LIBS)
 	$(call back_run,flow/cts.tcl,4_cts)
 	@cat $(FLOW_DIR)/reports/4_cts_summary.rpt
 
-# Global route with repair, then detailed route
+# Global route with repair, then detailed route, which fails on any router marker
 $(FLOW_DIR)/5_1_grt.inputs: $(FLOW_DIR)/4_cts.odb flow/global_route.tcl $(BACK_OPEN) FORCE
 	$(call back_inputs,route)
 
@@ -43,6 +43,8 @@ $(FLOW_DIR)/5_route.inputs: $(FLOW_DIR)/5_1_grt.odb flow/detailed_route.tcl $(BA
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.inputs | $(FLOW_LIBS)
 	$(call back_run,flow/detailed_route.tcl,5_route)
 	@cat $(FLOW_DIR)/reports/5_route_summary.rpt
+	@grep -qx "router markers 0" $(FLOW_DIR)/reports/5_route_summary.rpt || \
+	  { echo "route: the router left markers, see $(FLOW_DIR)/reports/5_route_drc.rpt"; rm $@; exit 1; }
 
 # Timing ECO on extracted wires: threshold-voltage swaps only, so the routing stands
 $(FLOW_DIR)/5_2_eco.inputs: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/eco_apply.tcl flow/extract.tcl $(BACK_OPEN) FORCE
@@ -71,7 +73,6 @@ clock-report: $(FLOW_DIR)/4_cts.odb | $(FLOW_LIBS)
 	  $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(or $(CHECKS_DIR),$(FLOW_DIR))/clock_report.log | grep -E "^(clock|clk|cfg_clk|port)"; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-# Pictures of the routed layout: a large one beside the GDS and a small one for the README
 # Pictures: units of the final database for the README, the routed GDS of revision A, and revision B's
 # west edge for its run record
 UNIT_PICTURE := openroad -python -exit scripts/unit_picture.py
@@ -94,13 +95,10 @@ pin-trial: $(FLOW_DIR)/3_place.odb | $(FLOW_LIBS)
 
 # Revision B, a script on revision A's final database. Group 0's pins move to the north third with
 # their port cells and repeaters, repair runs on global-route parasitics, and an incremental global
-# route follows. The nets that changed are then routed in a scratch session that holds every other
-# net as fixed wiring, their wires are copied back, and the rows are filled, extracted and streamed.
+# route follows. The whole block is then routed in detail from those guides, the timing ECO swaps
+# threshold voltages, and the rows are filled, extracted and streamed.
 REVISION_B_OPEN := flow/open.tcl constraints/func_rev_b.sdc flow/config.tcl flow/corners.tcl
 
-define python_run
-	FLOW_THREADS=$(FLOW_THREADS) openroad -python -exit $(1) > $(FLOW_DIR)/$(2).log 2>&1 || { tail -20 $(FLOW_DIR)/$(2).log; exit 1; }
-endef
 REVISION_B_FINAL := $(FLOW_DIR)/revision_b_final.odb
 
 .PHONY: revision-b
@@ -109,8 +107,7 @@ revision-b: $(REVISION_B_FINAL)
 # Threads, pinned by stage so that runs repeat: the ECO takes revision A's 8, and the router 12.
 # private keeps the setting from revision A's stages, whose databases would otherwise be rebuilt.
 REVISION_B_ECO := $(FLOW_DIR)/revision_b.inputs $(FLOW_DIR)/revision_b.odb
-REVISION_B_ROUTE := $(FLOW_DIR)/revision_b_held.inputs $(FLOW_DIR)/revision_b_held.odb \
-  $(FLOW_DIR)/revision_b_route.inputs $(FLOW_DIR)/revision_b_route.odb \
+REVISION_B_ROUTE := $(FLOW_DIR)/revision_b_route.inputs $(FLOW_DIR)/revision_b_route.odb \
   $(FLOW_DIR)/revision_b_eco.inputs $(FLOW_DIR)/revision_b_swaps.txt $(FLOW_DIR)/revision_b_final.inputs $(REVISION_B_FINAL) $(FLOW_DIR)/revision_b_final.gds
 $(REVISION_B_ECO): private export FLOW_THREADS := 8
 $(REVISION_B_ROUTE): private export FLOW_THREADS := 12
@@ -127,40 +124,16 @@ $(FLOW_DIR)/revision_b.odb: $(FLOW_DIR)/revision_b.inputs | $(FLOW_LIBS)
 	@cmp $(FLOW_DIR)/revision_b_frozen.toml signoff/honiton_noc_rev_b.frozen.toml || \
 	  { echo "revision_b: the moved cells differ from signoff/honiton_noc_rev_b.frozen.toml"; rm $@; exit 1; }
 
-$(FLOW_DIR)/revision_b_held.inputs: $(FLOW_DIR)/revision_b.odb eco/revision_b_route.tcl eco/revision_b_held.py \
-    eco/revision_b_overlaps.py $(REVISION_B_OPEN) FORCE
+# The detailed route of the whole block from the ECO's guides, which fails on any router marker
+$(FLOW_DIR)/revision_b_route.inputs: $(FLOW_DIR)/revision_b.odb eco/revision_b_route.tcl $(REVISION_B_OPEN) FORCE
 	$(call back_inputs,route)
 
-# Each round of the router in a process of its own. A round that ends with markers releases the held
-# nets in them and rips up the routed nets in and beside them, and writes the DEF that the next one
-# reads. The round that ends without markers, or the last, writes the database. A round that released nets on the
-# same inputs is not run again, so that a route stopped between rounds goes on from the next one.
-$(FLOW_DIR)/revision_b_held.odb: $(FLOW_DIR)/revision_b_held.inputs | $(FLOW_LIBS)
-	if ! cmp -s $< $(FLOW_DIR)/revision_b_rounds.inputs; then \
-	  rm -f $(FLOW_DIR)/revision_b_rounds.inputs; \
-	  REVISION_B_STEP=export $(call back_run,eco/revision_b_route.tcl,revision_b_export); \
-	  rm -f $@ $(FLOW_DIR)/revision_b_round*.def $(FLOW_DIR)/revision_b_released.json $(FLOW_DIR)/revision_b_held*.log; \
-	  cp $< $(FLOW_DIR)/revision_b_rounds.inputs; \
-	fi
-	for round in 1 2 3 4 5 6; do \
-	  log=revision_b_held$$([ $$round = 1 ] || echo _$$round); \
-	  if grep -qs "^revision_b_held: released" $(FLOW_DIR)/$$log.log; then \
-	    echo "revision_b_held: round $$round released its nets on these inputs before, not run again"; continue; \
-	  fi; \
-	  REVISION_B_ROUND=$$round $(call python_run,eco/revision_b_held.py,$$log); \
-	  grep "^revision_b_held:" $(FLOW_DIR)/$$log.log; \
-	  [ -f $@ ] && break; \
-	done; test -f $@ || { echo "revision_b_held: no round wrote $@"; exit 1; }
-
-$(FLOW_DIR)/revision_b_route.inputs: $(FLOW_DIR)/revision_b_held.odb eco/revision_b_splice.py FORCE
-	$(call back_inputs,route)
-
-$(FLOW_DIR)/revision_b_route.odb: $(FLOW_DIR)/revision_b_route.inputs
-	$(call python_run,eco/revision_b_splice.py,revision_b_splice)
-	@cat $(FLOW_DIR)/reports/revision_b_splice_summary.rpt
+$(FLOW_DIR)/revision_b_route.odb: $(FLOW_DIR)/revision_b_route.inputs | $(FLOW_LIBS)
+	REVISION_B_STEP=route $(call back_run,eco/revision_b_route.tcl,revision_b_route)
+	@cat $(FLOW_DIR)/reports/revision_b_route_summary.rpt
 
 # The timing ECO on the routed database: threshold-voltage swaps on extracted wires, listed for the
-# finish step, which makes them on the database as the splice wrote it
+# finish step, which makes them on the routed database
 $(FLOW_DIR)/revision_b_eco.inputs: $(FLOW_DIR)/revision_b_route.odb eco/revision_b_eco.tcl flow/extract.tcl \
     $(REVISION_B_OPEN) FORCE
 	$(call back_inputs,eco)

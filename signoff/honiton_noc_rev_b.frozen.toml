@@ -10,13 +10,8 @@ except = [
   "_79130_",
   "_79137_",
   "_79142_",
-  "_79154_",
-  "_79156_",
   "_79160_",
-  "_79164_",
-  "_79165_",
   "_79169_",
-  "_79172_",
   "_79177_",
   "_79178_",
   "_79179_",
@@ -24,44 +19,23 @@ except = [
   "_79185_",
   "_79188_",
   "_80215_",
-  "_80216_",
   "_80217_",
-  "_80218_",
-  "_80222_",
   "_80226_",
-  "_80227_",
-  "_80242_",
-  "_80251_",
   "_80277_",
-  "_80278_",
   "_80293_",
-  "_80294_",
-  "_80321_",
-  "_80343_",
   "_80345_",
-  "_80346_",
-  "_80355_",
   "_80372_",
-  "_80373_",
   "_80392_",
-  "_80393_",
   "_80394_",
-  "_80395_",
-  "_80405_",
-  "_80406_",
   "_80416_",
   "_80423_",
-  "_80424_",
-  "_80425_",
-  "_80426_",
-  "_80427_",
   "_80431_",
-  "_80432_",
   "_80436_",
-  "_80437_",
+  "_80438_",
   "_80440_",
   "_91183_",
   "input2501",
+  "output2679",
   "output2680",
   "output2683",
   "output2684",
@@ -201,6 +175,7 @@ except = [
   "output2824",
   "output2825",
   "output2826",
+  "fanout3709",
   "fanout3710",
   "fanout3711",
   "fanout3712",
@@ -214,11 +189,12 @@ except = [
   "fanout3723",
   "fanout3724",
   "fanout4022",
-  "fanout4310",
   "fanout4314",
   "fanout4315",
   "fanout4612",
   "fanout4613",
+  "load_slew4615",
+  "wire4616",
   "fanout4921",
   "hold5829",
   "hold5837",
@@ -729,6 +705,7 @@ except = [
   "hold9927",
   "hold9939",
   "hold10053",
+  "wire11188",
   "hold11428",
   "hold11465",
   "hold11473",

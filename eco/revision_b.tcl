@@ -109,9 +109,9 @@ proc legalize {cells_before} {
   }
 }
 
-# Wires of other nets on M1 and M2 over or beside a changed cell, or a cell with a pin on a net to
-# reroute, where they would block the pins that the router must reach. The router holds every net
-# that the ECO does not reroute, so these nets are rerouted too.
+# Other nets with wiring on M1 or M2 over or beside a changed cell, or a cell with a pin on a net to
+# reroute. They are rerouted in the global route with the changed nets, so that their guides are
+# drawn with the new cells' pins in place; the detailed route then routes every net from its guides.
 proc covering_nets {cells dirty} {
   foreach net [dict values $dirty] {
     foreach iterm [$net getITerms] {
@@ -476,10 +476,9 @@ legalize $cells_before
 set dirty [changed_nets $cells_before $nets_before]
 
 # Group 0's pins now lie between group 2's, on tracks that group 2's pin wires took in revision A,
-# and group 0's port cells and repeaters join group 2's in the north third's port band. The router
-# cannot move a held wire off a new pin, and with the band's other wires held it did not clear the
-# band. Every other net with wiring in that band, up to 15 um from the edge, is rerouted with the
-# changed nets.
+# and group 0's port cells and repeaters join group 2's in the north third's port band. Every other
+# net with wiring in that band, up to 15 um from the edge, is rerouted in the global route with the
+# changed nets, so that the band's capacity is shared out again among all of them.
 set strip_east [expr {round(15.0 * $dbu)}]
 set strip_south [[$block getDieArea] yMax]
 foreach name $group {

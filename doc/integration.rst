@@ -65,7 +65,8 @@ What differs between the revisions
      - 645 ps
    * - Group 0 port cells
      - At the south third's pins
-     - At the north third's pins, with a ``BUFx4f`` repeater on each long wire
+     - At the north third's pins, with a ``BUFx4f`` repeater on each long wire and a second one
+       halfway along each wire of more than 100 um
    * - Sign-off configuration
      - ``signoff/honiton_noc.toml``
      - ``signoff/honiton_noc_rev_b.toml``
@@ -85,16 +86,16 @@ The specification allows 3% of static IR drop for each rail, shared between the 
 their drops add. Sign-off feeds the block over its M7 pins and measures the block's own grid.
 
 =============================  ===================  ===================
-Static drop, worst rail        Revision A (run 23)  Revision B (run 23)
+Static drop, worst rail        Revision A (run 23)  Revision B (run 24)
 =============================  ===================  ===================
 Block grid, M1 to M7           1.92% (13.4 mV)      1.92% (13.4 mV)
 Left for M8, M9 and bumps      1.08% (7.6 mV)       1.08% (7.6 mV)
 =============================  ===================  ===================
 
 The figures are estimates, since the SRAMs' currents come from their typical view. Revision B keeps
-the grid and adds 717 cells to its load. Its figure comes from the sign-off run on run 23's
-revision B, which failed its routing, LVS and slew checks, so it will be measured again on the
-database that passes.
+the grid and adds 1,324 cells to its load. Each figure comes from the passing sign-off run of its
+revision: run 23 at commit ``ec3696f`` for revision A, run 24 with the scripts of commit
+``c6a1557`` for revision B.
 
 Port buffers and resets
 -----------------------
@@ -103,7 +104,7 @@ Every signal port has a ``BUFx2_ASAP7_75t_L`` of its own next to its pin, so an 
 buffer's input to the top level and an output is driven by one buffer into at most 5 fF, as the
 constraints assume. The clock ports are the exception. Each drives the first buffer of its own tree.
 In revision B, group 0's port cells stand at the new pins and a ``BUFx4f_ASAP7_75t_L`` drives the
-long wire behind each of them.
+long wire behind each of them, with a second one halfway along each wire of more than 100 um.
 
 ``rst_n`` and ``cfg_rst_n`` are active low, may assert asynchronously and are released through a
 two-flop synchronizer of their own clock. Each must be held for at least two cycles of its clock.
@@ -126,13 +127,13 @@ report on each final database:
 =============  ============  ============  ============  ============
 Clock          A, SS         A, FF         B, SS         B, FF
 =============  ============  ============  ============  ============
-``clk``        290.8 ps      173.7 ps      293.2 ps      174.8 ps
-``cfg_clk``    232.5 ps      133.2 ps      233.3 ps      133.8 ps
+``clk``        290.8 ps      173.7 ps      294.3 ps      175.5 ps
+``cfg_clk``    232.5 ps      133.2 ps      232.5 ps      133.5 ps
 =============  ============  ============  ============  ============
 
-Both columns come from run 23. Revision B keeps revision A's tree cell for cell, and its rerouted
-clock nets add about 2.4 ps at SS. Revision B's database failed sign-off's routing, LVS and slew
-checks, so its figures will be measured again on the database that passes.
+Revision A's columns come from run 23 at commit ``ec3696f``, revision B's from run 24 with the
+scripts of commit ``c6a1557``. Revision B keeps revision A's tree cell for cell. Its clock nets are
+routed again with the rest of the block, which adds about 3.5 ps to ``clk`` at SS.
 
 Pin maps
 --------

@@ -144,9 +144,11 @@ ECO database it lists 2,352 pins in each, with exactly group 0's 656 moved.
 Revision B's routed wires against held wires
 --------------------------------------------
 
-``eco/revision_b_overlaps.py`` looks for routed wires closer than the layer's minimum spacing to a
-held net's wire or to another net's cell pin, on the same metal or cut layer. The scratch route
-runs it after every round, and it also runs alone on a database and a list of routed nets. Run 20's
+This check and the next belong to the scratch route of runs 13 to 23, which is retired (Revision B
+ECO); they run with the flow of commit ``c517585``. ``eco/revision_b_overlaps.py`` looks for routed
+wires closer than the layer's minimum spacing to a held net's wire or to another net's cell pin, on
+the same metal or cut layer. The scratch route ran it after every round, and it also runs alone on
+a database and a list of routed nets. Run 20's
 spliced database (``revision_b_route.odb``), whose router had reported no marker, made it fail,
 and revision A's final database with the same list of nets made it pass:
 
@@ -168,8 +170,8 @@ Held wires that the router deleted
 
 The router's connectivity check deletes, from the router's own copy, the wire of a held net that
 it marks modified and that does not lie between two connected pins, and writes a recheck marker
-for every piece. The scratch route collects the held nets with such markers from the report of
-every pass, and runs the router's own rule check (``drt::check_drc``) in a separate session,
+for every piece. The scratch route collected the held nets with such markers from the report of
+every pass, and ran the router's own rule check (``drt::check_drc``) in a separate session,
 within a micron of each of those wires. A marker there between a routed net and one of them counts
 as a router marker. ``eco/revision_b_deleted_probe.py`` runs that code on a DEF and a list of
 routed nets, with the named held nets taken as deleted. It failed on run 20's spliced database and

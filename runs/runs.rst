@@ -132,6 +132,17 @@ B5    detailed route, antenna repair, fill    routed, GDS      -29.6       -99.7
       ECO (16 SLVT swaps), finish
 23    revision B sign-off, ``--record``       SIGNOFF FAIL     +5.5        0           +2.3              6 shorts  routing, LVS,
                                                                                                                    slew fail
+24    revision B ECO: a second repeater       global route     +31.4       0           +10.7   0                   64,396 cells
+      halfway on each of 656 long wires
+24    revision B detailed route of the whole  routed           -13.2       -43.8       +0.7              0         64,396 cells
+      block from the ECO's guides
+24    timing ECO (36 SLVT swaps), fill,       routed, GDS      +14.4       0           +0.7              0         64,396 cells
+      extraction, stream
+24    revision B sign-off, ``--record``       SIGNOFF FAIL     +14.4       0           +0.7              0         pending rows
+                                                                                                                   with nothing
+                                                                                                                   under them
+24    the same, run 23's pending rows         SIGNOFF PASS     +14.4       0           +0.7              0         routing, LVS,
+      removed                                                                                                      slew pass
 ====  ======================================  ===============  ==========  ==========  ======  ========  ========  ===============
 
 The cell area is the standard cells after scan insertion, before repair for runs 2 to 5 and
@@ -214,6 +225,14 @@ round (Revision B ECO). Revision A's sign-off run passed with the flow's figures
 rounds took 6 h 14 min and every router ended at 0 markers, but the last round, which rips up
 nothing, left 12 shorts against held wires, so its sign-off run failed routing and LVS on 6
 shorts, and electrical on one output's repeater that drives 186.8 um of wire (328.2 ps of slew).
+
+Run 24 is revision B again on run 23's revision A, with the scripts of commit ``c6a1557``. The ECO
+puts a second repeater halfway along each of group 0's 656 long wires (2,058 cells changed, 3.26%),
+and the detailed route routes the whole block from the ECO's guides instead of the changed nets
+alone, and stops on any router marker. The router ended at 0 markers after six passes in 78 min,
+and the timing ECO's 36 SLVT swaps took setup from -13.2 ps to +14.4 ps. The first sign-off run
+found nothing under run 23's eight pending rows, so it failed on those rows alone; with them
+removed the second passed (Revision B ECO, Sign-off runs).
 
 Run 14 is revision B on run 13's final database, with every east port at the revised budgets. Its
 first ECO rerouted the changed nets and the pin strip beside group 0's new pins, and its scratch

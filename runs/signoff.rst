@@ -272,3 +272,50 @@ The project's checks passed on revision B's database: reset, scan shift through 
 SLVT share (555 of 64,569 cells, 0.86%), utilization (52.03%), the clock report (every port
 register within the bound) and the frozen compare (supply wiring, the 1,696 other pins, group 0's
 order, the SRAMs, the outline, and 1,496 of 63,072 standard cells changed, 2.37%).
+
+
+Run 24, revision B
+------------------
+
+``make signoff-b`` on run 24's revision B ran ``signoff run signoff/honiton_noc_rev_b.toml
+--record -j 12`` (1 h 10 min) and the project's checks on the same database. ``routing``, ``lvs``
+and ``electrical`` found nothing under run 23's eight rows in ``signoff/pending`` and failed on
+those rows alone, every other item of theirs passing, so the run ended ``SIGNOFF FAIL`` with 26
+checks passed. The rows were removed, its figures in ``signoff.csv`` were not kept, and
+``make signoff-b`` ran again on the same database, without rebuilding a stage. It ended::
+
+    SIGNOFF PASS honiton_noc_rev_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+==============================  ==========================================
+Figure                          Run 24, revision B
+==============================  ==========================================
+setup slack, SS                 +14.4 ps, shift +406.9 ps
+hold slack, FF                  +0.7 ps (``bb_link_flit[754]`` to ``[742]``, scan in)
+slew, worst at SS               306.0 ps (``_66732_/Y``, limit 320)
+capacitance, worst at SS        13.4 fF (limit 23.0)
+routing, LVS                    0 violations, 0 shorts, 0 opens
+clock skew, port registers      52.4 ps; port registers within 22.6 ps
+static drop, VDD                1.92%
+power, ``workload``             93.3 mW
+cells added, resized, moved     1,324, 115, 709 (``frozen`` passes)
+``equiv``, ``rtl``              proved; 33,632 of 33,650 points proved
+==============================  ==========================================
+
+The project's checks passed on revision B's database: reset, scan shift through all 16 chains,
+SLVT share (534 of 65,176 cells, 0.82%), utilization (52.33%), the clock report (every port
+register within the bound) and the frozen compare (supply wiring, the 1,696 other pins, group 0's
+order, the SRAMs, the outline, and 2,094 of 63,072 standard cells changed, 3.32%). The figures
+that ``--record`` wrote are committed in ``signoff.csv``.
+
+``mutants`` passed in both runs with different counts. The first caught 30 of 30 with one more
+mutant proved equivalent, as revision A's run 23 did. The second caught 29 of 30 (96.7%, limit 85%)
+and 18 of 20 in control, and counted mutant 22 as surviving: ``rtl/noc_satellite.sv`` line 285,
+bit 6 of a partition size inverted in satellite 1's credit check, the mutant that revision A's run
+23 proved equivalent (its sequential proof in 13 s). In the second run both of its proof logs are
+empty. Since run 23 proved it equivalent from reset, no bench run can tell it apart, and no test
+was added. Why the proof gave no answer in that run was not found.
+
+The second run's ``make signoff-b`` went on to the project's checks, but its prerequisites then
+rebuilt revision B's ECO stage, since a later commit changed comments in ``eco/revision_b.tcl``,
+and it was stopped there. The project's checks were run again by hand on a copy of the same
+``revision_b_final.odb``, with ``CHECK_ODB``, ``CLOCK_ODB`` and ``REVISION_B_ODB`` set to it.

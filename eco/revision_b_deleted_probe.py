@@ -1,5 +1,7 @@
 # Runs the scratch route's check around held wires that the router deleted, on a DEF and a list of
 # routed nets, with the named held nets taken as deleted.
+# Retired with the scratch route: outside the build and CI, it runs with the flow of commit
+# c517585 (Revision B ECO, "The route as it stands").
 # openroad -python -exit eco/revision_b_deleted_probe.py DEF NET_LIST NET [NET ...]
 import glob
 import os

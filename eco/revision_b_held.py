@@ -1,4 +1,6 @@
 # Revision B's changed nets routed in a scratch session, every other net held as fixed wiring
+# Retired with the scratch route: outside the build and CI, it runs with the flow of commit
+# c517585 (Revision B ECO, "The route as it stands").
 import bisect
 import glob
 import json

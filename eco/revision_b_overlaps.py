@@ -1,4 +1,6 @@
 # Routed wires against held wires and other nets' cell pins, closer than a layer's minimum spacing
+# Retired with the scratch route: outside the build and CI, it runs with the flow of commit
+# c517585 (Revision B ECO, "The route as it stands").
 #
 # The router reported no marker where run 20's sign-off found shorts and spacing misses between
 # routed nets and six held nets. The scratch route therefore checks each round's routed wires

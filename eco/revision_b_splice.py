@@ -1,4 +1,6 @@
 # Wires of revision B's changed nets from the scratch session into the ECO database
+# Retired with the scratch route: outside the build and CI, it runs with the flow of commit
+# c517585 (Revision B ECO, "The route as it stands").
 import hashlib
 import os
 import sys

@@ -39,12 +39,13 @@ if {$step eq "route"} {
 
   file delete $reports/revision_b_route_drc.rpt
   detailed_route -output_drc $reports/revision_b_route_drc.rpt -drc_report_iter_step 10 -verbose 1
-  set markers 0
-  if {[file exists $reports/revision_b_route_drc.rpt]} {
-    set channel [open $reports/revision_b_route_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
+  # The router writes the report, empty without markers; a missing report is an error, never a 0
+  if {![file exists $reports/revision_b_route_drc.rpt]} {
+    error "revision_b_route: the router wrote no marker report"
   }
+  set channel [open $reports/revision_b_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
   note "route: router markers $markers"
   check_antennas -report_file $reports/revision_b_route_antennas.rpt
   global_connect

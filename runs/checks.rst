@@ -190,6 +190,31 @@ and nets
 Unlike the overlap check, it applies every rule of the router, the end-of-line and corner spacing
 included, but only around held wires that the router is known to have lost.
 
+Router markers at the end of a route
+------------------------------------
+
+Revision B's route step (``REVISION_B_STEP=route`` of ``eco/revision_b_route.tcl``) counts the
+``violation type:`` lines of the router's final report and stops with an error on any, and on a
+missing report. Revision A's ``5_route.odb`` rule fails unless the route's summary has the line
+``router markers 0``. The route step was run on two edited copies of run 24's ``revision_b.odb``,
+through ``FLOW_DIR``, with the script of commit ``fb541f0`` on 12 threads:
+
+=============================================  =====================================================================
+Edited input                                   Output
+=============================================  =====================================================================
+INVx1 ``_52051_`` moved onto ``_52053_`` in    ``route: router markers 0`` after six passes (90.3 min),
+its row, so that pins of two nets overlap      ``revision_b_route.odb`` written, exit status 0
+every signal net cleared but 475 inside        ``revision_b_route: 1 router markers, see .../revision_b_route_drc.rpt``
+(60 to 72, 50 to 62) um and the clock and      after 48 passes (38.0 min): a short on M2 at the new shape;
+port nets, and a ``VSS`` shape on M2 over      ``revision_b_route_markers.odb`` written, no ``revision_b_route.odb``,
+``load_slew4934/A``                            exit status 1
+=============================================  =====================================================================
+
+The first copy is not a routing fault: the router does not judge pins that overlap inside a stacked
+placement. Revision A's rule was not run on a bad route, since it follows the full route in the
+same recipe; its condition, run alone on a summary with ``router markers 3``, printed
+``route: the router left markers`` and exited with status 1.
+
 FLOW registers at FLOWS = 32
 ----------------------------
 

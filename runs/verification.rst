@@ -190,3 +190,47 @@ values. It changed the loaded values only with ``clk`` at 6 ns, or at 2.5 or 4 n
 synchronizers, that is at or below the four-to-one clock ratio that the crossing relies on. No
 test at 850 and 100 MHz reaches it. Sign-off's mutants and coverage checks were not run for this.
 
+
+Fabric reset while draining
+---------------------------
+
+A fabric reset must deactivate every flow (interface, section on resets), and that includes a drain
+wait that is pending when ``rst_n`` falls. Up to this section no run asserted the reset while a
+flow was draining, so the satellite's drain entries could lose their reset without any run failing.
+``drain`` now ends with that case. After a fabric reset that applies the token limits of the first
+pass, flow 0 of every port moves from class 2 to class 1 while the controller is stalled, and each
+of the twelve ``FLOW`` registers must read ``a5`` (active, higher token, class 1, draining). The
+fabric is then reset with the stall still on. Afterwards every ``FLOW`` register of the three
+satellites must read an idle flow in class 2, and one read on flow 0 of each port must be delivered
+within 400 cycles, with no other traffic in the block. ``drain`` grew from 55.9 to 63.4 us of
+simulated time (47,473 to 53,885 cycles).
+
+The fault was applied by hand to a scratch copy of the RTL, with ``drain_entry <= '0;`` removed
+from the reset branch of the satellite's flow table (``rtl/noc_satellite.sv`` line 641), and the
+bench was built with Verilator as sign-off builds it.
+
+====================================  ==============  =============================================
+Bench                                 RTL             ``drain``
+====================================  ==============  =============================================
+this commit                           unchanged       passes, seeds 1 to 10
+this commit                           fault           fails at cycle 51,440 at seeds 1 to 10:
+                                                      satellite 0 flow 0 reads ``c0`` (class 2,
+                                                      draining)
+this commit, register check off       fault           fails at cycle 54,239: the twelve reads are
+                                                      accepted and never reach ``mc_req``
+this commit, the other eleven runs    fault           pass
+====================================  ==============  =============================================
+
+The run's schedule does not depend on the seed, so the ten seeds repeat the same cycles. The stale
+drain entry keeps the flow waiting for a retire number that the counters, restarted by the reset,
+reach only after other flows of the same link and class have sent that many packets, which is why
+the check runs with the block otherwise idle.
+
+``make test`` (``signoff run --only lock,design,bench,mutants,coverage``) on this bench passed
+every check it runs. It caught 30 of 30 drawn mutants and 18 of 20 in control logic, with the line
+285 mutant proved equivalent and replaced and the same two control survivors as above, and covered
+99.2% of lines and 98.2% of branches. The bench took 370 s with its build, coverage 386 s and the
+mutants 484 s. ``make flows32`` passes every run at ``FLOWS`` = 32, ``drain`` included. With
+``make late-sync``, ``drain`` still fails at cycle 10,266 as described above, before it reaches
+this case, so the case has not run with late synchronizers. Sign-off's gate-level runs of the
+longer ``drain`` have not been made.

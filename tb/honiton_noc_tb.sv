@@ -1690,7 +1690,8 @@ module honiton_noc_tb;
     pass();
   endtask
 
-  // Run: route changes while each moved flow's last packet is held in its old queue
+  // Run: route changes while each moved flow's last packet is held in its old queue, then a fabric
+  // reset while such a drain is pending
   bit movers_on = 0;
   int mover_flow = 0;
   bit mover_urgent = 0;
@@ -1841,6 +1842,52 @@ module honiton_noc_tb;
     drain("isolated moves");
   endtask
 
+  // Fabric reset while the moved flow of every port waits for a drain. The reads after it run
+  // with no other traffic, whose retires could end a drain that wrongly outlived the reset.
+  task automatic reset_while_draining();
+    longint window_after;
+    logic [31:0] value;
+    set_token_registers(1536, 6, 32'h10_1010);
+    token_flow(0, 1, 0);
+    gen_flows[0] = 8'h02;
+    find_window_end(0, 1, "activation before the reset while draining");
+    default_generator(0);
+    wait_change_point();
+    start_move(0);
+    window_after = change_point - 100 + window_cycles;
+    while (cycle < window_after - 150) @(posedge clk);
+    ctrl_hold = 1;
+    while (cycle < window_after + 40) @(posedge clk);
+    movers_on = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      expect_flow(p, 0, ON_HIGHER | FLOW_DRAINING, "flow whose last packet is held in its old queue, before a fabric reset");
+    end
+
+    note("fabric reset while the moved flow of every port waits for a drain");
+    fabric_reset_begin();
+    ctrl_hold = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      data_flow[p] = -1;
+      while (script_size(p) > 0) void'(script_pop(p));
+    end
+    wait_cycles(3);
+    fabric_reset_end();
+    wait_fabric_ready();
+    wait_configured();
+    for (int s = 0; s < 3; s++) begin
+      for (int f = 0; f < 4 * flows_per_port; f++) begin
+        read_register(REG_FLOW_BASE + 8'(32 * s + f), value);
+        if ((value & 32'hFFFF_FFEF) != {24'h0, FLOW_CLASS_2}) begin
+          fail($sformatf("after a fabric reset while draining: FLOW of satellite %0d flow %0d reads %s, %s", s, f,
+                         describe_flow(value[7:0]), "expected an idle flow in class 2"));
+        end
+      end
+    end
+    for (int p = 0; p < PORTS; p++) script_push(p, make_packet(0, 0, 0, 0, 40'(64 * p + 40'h60_0000)));
+    expect_delivered("reads on the flows that were draining at the fabric reset");
+    drain("reset while draining");
+  endtask
+
   function automatic int data_target(int phase);
     return (phase / 2 + 1 + phase % 2) % flows_per_port;
   endfunction
@@ -1871,6 +1918,7 @@ module honiton_noc_tb;
     drain_pass(1);
     for (int p = 0; p < PORTS; p++) data_flow[p] = -1;
     isolated_moves();
+    reset_while_draining();
     pass();
   endtask
 
